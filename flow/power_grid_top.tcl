@@ -25,10 +25,12 @@ straps core M7 $strap_m7
 straps core M8 $strap_m8
 straps core M9 $strap_m9
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
 
-# The default via arrays break the kit's cut spacing above M6.
+# The default via arrays break the kit's cut spacing above M6: the V6 cuts of
+# the rails' stacked vias stood 34 nm apart against the 45 nm that the deck
+# wants (run 09), so they and the M8-to-M9 cuts get a wider pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: their M6 supply pins meet the M7 straps
