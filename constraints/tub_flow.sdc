@@ -61,3 +61,8 @@ foreach chain {0 1 2 3 4 5 6 7 48 49 50 51 52 53 54 55 64 65 66 67} {
   set_output_delay {*}$group0 -max 1250 -add_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$group0 -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
 }
+
+# The fabric and link inputs move on tclk_g0 in shift as well, with 0 ps at the earliest after its edge, as in the
+# shift mode. In function they arrive later, so hold repaired there alone can leave shift short: 3 ps at two link
+# inputs in run 12. Only the minimum is given, since the maximum in shift is far from binding.
+set_input_delay {*}$group0 -min 0 -add_delay [get_ports -filter "direction == input" {fab_* lnk_*}]

@@ -10,69 +10,83 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 report_corner_timing 9_eco_before $route_corners w
 
 set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_flow_dont_use
-
-# Delay cells on long wires can break the slew limit, which hold repair does
-# not heed. Mending the slew takes back some hold, which plain buffers restore.
-repair_design
-repair_timing -hold -hold_margin $hold_margin
-
-# Only new and resized cells move; the rest stay locked while they are legalized.
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Each round repairs on the extracted wires of the last route. A round that
+# leaves setup under the margin at the slow corner is followed by another, up
+# to the settings' number of rounds.
+set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+for {set eco_round 1} {1} {incr eco_round} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO: $changed cells new or resized"
-global_route -end_incremental
 
-# A route that ends with violations goes on from its own wires, and a route
-# that still has them after the last round stops the run.
-for {set round 1} {1} {incr round} {
-  detailed_route -output_drc $build_dir/9_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit
-  set report [open $build_dir/9_eco.drc.rpt]
-  set violations [regexp -all {violation type} [read $report]]
-  close $report
-  if {$violations == 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_margin
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_flow_dont_use
+
+  # Delay cells on long wires can break the slew limit, which hold repair does
+  # not heed. Mending the slew takes back some hold, which plain buffers restore.
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Only new and resized cells move; the rest stay locked while they are legalized.
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "ECO round $eco_round: $changed cells new or resized"
+  global_route -end_incremental
+
+  # A route that ends with violations goes on from its own wires, and a route
+  # that still has them after the last round stops the run.
+  for {set round 1} {1} {incr round} {
+    detailed_route -output_drc $build_dir/9_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit
+    set report [open $build_dir/9_eco.drc.rpt]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+    if {$violations == 0} {
+      break
+    }
+    if {$round == $route_rounds} {
+      error "$violations router violations left after $round rounds"
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+  read_spef $build_dir/final.spef
+  set worst [worst_slack -max -corner slow]
+  puts [format "ECO round %d: worst setup slack at the slow corner %.1f ps" $eco_round $worst]
+  if {$worst >= $eco_margin || $eco_round >= $rounds} {
     break
   }
-  if {$round == $route_rounds} {
-    error "$violations router violations left after $round rounds"
-  }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 write_checkpoint_files 9_eco
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
 report_stage 9_eco
 report_corner_timing 9_eco $route_corners

@@ -62,6 +62,11 @@ set clock_max_skew 40
 set late_clock_masters {}
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 10
+# The routed top's last repairs aim higher, in up to three rounds: sign-off read
+# the host register's paths to the west slices 9 to 21 ps worse than the flow's
+# own extraction (runs 13 and 14).
+set eco_setup_margin 35
+set eco_rounds 3
 set hold_margin 10
 
 # Routing
