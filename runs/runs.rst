@@ -110,3 +110,43 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 30,203
      - 4,203 and eight slices
+   * - 12
+     - 2026-12-23
+     - tub
+     - sign-off with the grid's cut pitch (FAIL: slack, shift hold at link inputs)
+     - +27.2
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 4,305 and eight slices
+   * - 13
+     - 2026-12-23
+     - tub
+     - route and ECO with shift hold in the flow; slack check only (FAIL: setup, host paths)
+     - -33.7
+     - \-
+     - +5.1
+     - 0
+     - \-
+     - \-
+   * - 14
+     - 2026-12-23
+     - tub
+     - two ECO rounds, 35 ps margin; slack check only (FAIL: setup by 0.5 ps)
+     - -0.5
+     - \-
+     - +5.6
+     - 0
+     - \-
+     - \-
+   * - 15
+     - 2026-12-23
+     - tub
+     - three ECO rounds; whole sign-off (PASS)
+     - +39.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,347 and eight slices
