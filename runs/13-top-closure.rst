@@ -157,5 +157,5 @@ power falls by 1.34 mW; the slices, 14.1% alone, need their always-on branches g
 Next
 ====
 
-Close the top with the gates of ``idle-gates`` (its host register placement and ECO as here), gate the slices'
+Not run here: the shift after a capture in the scan shift simulation. Close the top with the gates of ``idle-gates`` (its host register placement and ECO as here), gate the slices'
 snoop-path and host-response registers, and settle the port reference of the flat timing check.
