@@ -157,5 +157,7 @@ power falls by 1.34 mW; the slices, 14.1% alone, need their always-on branches g
 Next
 ====
 
-Not run here: the shift after a capture in the scan shift simulation. Close the top with the gates of ``idle-gates`` (its host register placement and ECO as here), gate the slices'
-snoop-path and host-response registers, and settle the port reference of the flat timing check.
+Close the top with the gates of ``idle-gates``, using the ECO rounds of run 15; gate the slices' snoop-path and
+host-response registers; settle the port reference of the flat timing check.
+
+Not run here: the shift after a capture in the scan shift simulation.
