@@ -12,6 +12,7 @@ module tub_coordinator
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
 
   // votes from the slices
   input  logic [SLICES-1:0][TAGS-1:0]    vote_ready,
@@ -61,9 +62,10 @@ module tub_coordinator
   logic                        notice_seen_last;
   logic                        notice_seen_capacity;
 
-  // A slice's votes are loaded only when they change, so that these 384 flops
-  // are clock gated while the block is idle.
+  // A slice's votes are loaded only when they change, and each slice's 48
+  // vote flops have a clock gate that opens on that change.
   logic [SLICES-1:0] vote_change;
+  logic [SLICES-1:0] vote_clk;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -73,18 +75,23 @@ module tub_coordinator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_seen <= '0;
-      snoop_seen <= '0;
-      conflict_seen <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (vote_change[s]) begin
-          ready_seen[s] <= vote_ready[s];
-          snoop_seen[s] <= vote_abort_snoop[s];
-          conflict_seen[s] <= vote_abort_conflict[s];
-        end
+  for (genvar s = 0; s < SLICES; s++) begin : g_vote
+    tub_clock_gate u_vote_gate (
+      .clk         (clk),
+      .enable      (vote_change[s] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (vote_clk[s])
+    );
+
+    always_ff @(posedge vote_clk[s]) begin
+      if (!rst_n) begin
+        ready_seen[s] <= '0;
+        snoop_seen[s] <= '0;
+        conflict_seen[s] <= '0;
+      end else if (vote_change[s]) begin
+        ready_seen[s] <= vote_ready[s];
+        snoop_seen[s] <= vote_abort_snoop[s];
+        conflict_seen[s] <= vote_abort_conflict[s];
       end
     end
   end
@@ -157,7 +164,29 @@ module tub_coordinator
   logic [TAGS-1:0] decided_commit;
   logic [TAGS-1:0] decided_abort;
 
-  always_ff @(posedge clk) begin
+  // Clock of the decision, transport, completion and tag-state registers. It
+  // opens on a superset of their load conditions, all from registers: a
+  // commit needs a ready vote of slice 0, an abort a snoop or conflict vote or
+  // a line notice, a first or last line a notice, a completion a decided tag
+  // or an offer, and the transport and event registers load zeros once their
+  // sources are zero.
+  logic state_clk;
+  logic offer_valid;
+  logic state_enable;
+
+  assign state_enable = (|ready_seen[0]) | (|any_snoop) | (|any_conflict) | taken_seen | notice_seen
+                        | (|decided) | (|decided_commit) | (|decided_abort) | (|outcome_commit)
+                        | (|outcome_abort) | (|settle_delay[SETTLE_STAGES-1]) | offer_valid | commit_event
+                        | abort_event | ~rst_n;
+
+  tub_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       decided_commit <= '0;
       decided_abort <= '0;
@@ -168,7 +197,7 @@ module tub_coordinator
   end
 
   // transport register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       outcome_commit <= '0;
       outcome_abort <= '0;
@@ -183,7 +212,16 @@ module tub_coordinator
 
   assign settle_active = (|decided_commit) | (|decided_abort) | (|settle_delay);
 
-  always_ff @(posedge clk) begin
+  logic settle_clk;
+
+  tub_clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (settle_active | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk) begin
     if (!rst_n) begin
       settle_delay <= '0;
     end else if (settle_active) begin
@@ -203,8 +241,6 @@ module tub_coordinator
   logic                  choice_found;
   logic [TAG_BITS-1:0]   choice;
   logic [TAG_BITS-1:0]   choice_last;
-
-  logic offer_valid;
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
@@ -236,7 +272,7 @@ module tub_coordinator
   end
 
   // completion register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
       fab_cpl_tag <= '0;
@@ -257,7 +293,7 @@ module tub_coordinator
   assign fab_cpl_valid = offer_valid & rst_n;
 
   // completions taken
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       commit_event <= 1'b0;
       abort_event <= 1'b0;
@@ -268,7 +304,7 @@ module tub_coordinator
   end
 
   // tag state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       decided <= '0;
       status <= '0;

@@ -227,7 +227,17 @@ module tub_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The counters change only on a launch or a returned credit.
+  logic count_clk;
+
+  tub_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((|launch_to) | (|credit_returned) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       free_entries <= {SLICES{CREDIT_BITS'(TABLE_ENTRIES)}};
     end else begin

@@ -49,13 +49,14 @@ module tub_link_merge
   input  logic                          lnk_d2h_data_credit,
 
   // snoops and responses to all slices
-  output logic                          host_snp_valid,
-  output logic [LINE_ADDR_BITS-1:0]     host_snp_addr,
-  output logic [QID_BITS-1:0]           host_snp_uqid,
-  output logic [1:0]                    host_rsp_valid,
-  output logic [5:0]                    host_rsp_opcode,
-  output logic [2*QID_BITS-1:0]         host_rsp_cqid,
-  output logic [2*QID_BITS-1:0]         host_rsp_uqid,
+  // two equal copies: [0] for the west half of the slices, [1] for the east
+  output logic [1:0]                        host_snp_valid,
+  output logic [1:0][LINE_ADDR_BITS-1:0]    host_snp_addr,
+  output logic [1:0][QID_BITS-1:0]          host_snp_uqid,
+  output logic [1:0][1:0]                   host_rsp_valid,
+  output logic [1:0][5:0]                   host_rsp_opcode,
+  output logic [1:0][2*QID_BITS-1:0]        host_rsp_cqid,
+  output logic [1:0][2*QID_BITS-1:0]        host_rsp_uqid,
 
   // east end of the egress chains, index 0 south, 1 north
   input  logic [1:0]                        egress_own_valid,
@@ -117,14 +118,33 @@ module tub_link_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The payload registers load only with their valid, so their clocks are
+  // gated on the valids straight from the ports.
+  logic snoop_in_clk;
+  logic response_in_clk;
+
+  tub_clock_gate u_snoop_in_gate (
+    .clk         (clk),
+    .enable      (lnk_h2d_req_valid),
+    .test_enable (test_enable),
+    .gated_clk   (snoop_in_clk)
+  );
+
+  tub_clock_gate u_response_in_gate (
+    .clk         (clk),
+    .enable      (|lnk_h2d_rsp_valid),
+    .test_enable (test_enable),
+    .gated_clk   (response_in_clk)
+  );
+
+  always_ff @(posedge snoop_in_clk) begin
     if (lnk_h2d_req_valid) begin
       snoop_in_addr <= lnk_h2d_req_addr;
       snoop_in_uqid <= lnk_h2d_req_uqid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge response_in_clk) begin
     if (|lnk_h2d_rsp_valid) begin
       response_in_opcode <= lnk_h2d_rsp_opcode;
       response_in_cqid <= lnk_h2d_rsp_cqid;
@@ -132,30 +152,34 @@ module tub_link_merge
     end
   end
 
-  // Host register, one stage between the east edge and every slice. Its
-  // outputs fan out to all eight slices, so it is placed near their middle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      host_snp_valid <= 1'b0;
-      host_rsp_valid <= '0;
-    end else begin
-      host_snp_valid <= snoop_in_valid;
-      host_rsp_valid <= response_in_valid;
+  // Host register, one stage between the east edge and the slices, in two equal
+  // copies: one for the four slices of the west half and one for the east half,
+  // so that each copy lies near the middle of its four slices and no wire from
+  // it crosses the whole die.
+  for (genvar h = 0; h < 2; h++) begin : g_host
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        host_snp_valid[h] <= 1'b0;
+        host_rsp_valid[h] <= '0;
+      end else begin
+        host_snp_valid[h] <= snoop_in_valid;
+        host_rsp_valid[h] <= response_in_valid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (snoop_in_valid) begin
-      host_snp_addr <= snoop_in_addr;
-      host_snp_uqid <= snoop_in_uqid;
+    always_ff @(posedge clk) begin
+      if (snoop_in_valid) begin
+        host_snp_addr[h] <= snoop_in_addr;
+        host_snp_uqid[h] <= snoop_in_uqid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (|response_in_valid) begin
-      host_rsp_opcode <= response_in_opcode;
-      host_rsp_cqid <= response_in_cqid;
-      host_rsp_uqid <= response_in_uqid;
+    always_ff @(posedge clk) begin
+      if (|response_in_valid) begin
+        host_rsp_opcode[h] <= response_in_opcode;
+        host_rsp_cqid[h] <= response_in_cqid;
+        host_rsp_uqid[h] <= response_in_uqid;
+      end
     end
   end
 
@@ -304,8 +328,23 @@ module tub_link_merge
     end
   end
 
+  logic [SLICES-1:0][LANES-1:0] grant_register;
+
+  // Clock of the arbiter state, the message counts and the grant register.
+  // Each of them changes only while a request comes in, a message waits or a
+  // grant is in the register: a grant needs a waiting message, and a count
+  // changes only on a request or a grant.
+  logic count_clk;
+
+  tub_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((|request_seen) | (|waiting) | (|grant_register) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
   // arbiter state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       column_last <= '0;
       request_pointer <= '0;
@@ -330,7 +369,7 @@ module tub_link_merge
   end
 
   // message counts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       queued <= '0;
     end else begin
@@ -358,10 +397,11 @@ module tub_link_merge
     .STAGES (ARRIVAL_STAGES),
     .WIDTH  (LANES * 2)
   ) u_arrival_delay (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (row_granted),
-    .data_out (arrival_expected)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .data_in     (row_granted),
+    .data_out    (arrival_expected)
   );
 
   assign arrival_seen[LANE_OWN] = egress_own_valid;
@@ -393,9 +433,7 @@ module tub_link_merge
   end
 
   // grant register
-  logic [SLICES-1:0][LANES-1:0] grant_register;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       grant_register <= '0;
     end else begin
@@ -419,10 +457,11 @@ module tub_link_merge
         .STAGES (s % COLUMNS),
         .WIDTH  (LANES)
       ) u_grant_delay (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .data_in  (grant_register[s]),
-        .data_out (grant_delayed[s])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .data_in     (grant_register[s]),
+        .data_out    (grant_delayed[s])
       );
     end
     assign grant_own[s] = grant_delayed[s][LANE_OWN];

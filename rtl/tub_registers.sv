@@ -26,6 +26,7 @@ module tub_registers
   // core domain
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   output logic                fabric_enable,
   input  logic [TAGS-1:0]     open_tags,
   input  logic                line_event,
@@ -100,7 +101,19 @@ module tub_registers
 
   assign access_next = apb_psel & (~apb_penable | ~presetn);
 
-  always_ff @(posedge pclk) begin
+  // Between accesses the read data and error registers hold zeros, so their
+  // clock opens only ahead of an access phase and for the cycle that clears
+  // them after it.
+  logic read_clk;
+
+  tub_clock_gate u_read_gate (
+    .clk         (pclk),
+    .enable      (access_next | (|apb_prdata) | apb_pslverr),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (access_next) begin
       apb_prdata <= apb_pwrite ? '0 : read_data;
       apb_pslverr <= ~mapped;
@@ -214,19 +227,27 @@ module tub_registers
   logic [COUNTERS-1:0]       low_full;
   logic [COUNTERS-1:0][31:0] count;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_low <= '0;
-      count_high <= '0;
-      low_full <= '0;
-    end else begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        if (increment[k]) begin
-          count_low[k] <= count_low[k] + 16'd1;
-          low_full[k] <= count_low[k] == 16'hFFFE;
-          if (low_full[k]) begin
-            count_high[k] <= count_high[k] + 16'd1;
-          end
+  // Each counter's clock opens on its increment.
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic count_clk;
+
+    tub_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (increment[k] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        count_low[k] <= '0;
+        count_high[k] <= '0;
+        low_full[k] <= 1'b0;
+      end else if (increment[k]) begin
+        count_low[k] <= count_low[k] + 16'd1;
+        low_full[k] <= count_low[k] == 16'hFFFE;
+        if (low_full[k]) begin
+          count_high[k] <= count_high[k] + 16'd1;
         end
       end
     end
@@ -238,7 +259,16 @@ module tub_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic snapshot_clk;
+
+  tub_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_take | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!rst_n) begin
       snapshot <= '0;
     end else if (snapshot_take) begin

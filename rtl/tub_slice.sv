@@ -1,8 +1,11 @@
 // One slice of the buffer: the write-set table, the line data, the ownership,
 // snoop and commit units, and the stream and egress hops of its row. Every input
 // is registered at the slice boundary and every output leaves from a register.
-// The clock root selects the shift clock in test mode and feeds three gates (table
-// entries, hops, data path); snoop and control logic run on the ungated root.
+// The clock root selects the shift clock in test mode and feeds the gates of the
+// control logic, the table entries, the hops, the data path, the snoop responder
+// and the boundary registers of the host responses, grants and outcomes; the
+// SRAMs, the data store's read control and the control gate's hold count run on
+// the ungated root.
 module tub_slice
   import tub_pkg::*;
 (
@@ -103,6 +106,10 @@ module tub_slice
   logic egress_enable;
   logic egress_data_enable;
   logic data_enable;
+  logic snoop_clk;
+  logic boundary_clk;
+  logic snoop_enable;
+  logic boundary_enable;
 
   assign shift_select = test_mode && scan_en;
 
@@ -155,6 +162,20 @@ module tub_slice
     .gated_clk   (data_clk)
   );
 
+  tub_clock_gate u_snoop_gate (
+    .clk         (root_clk),
+    .enable      (snoop_enable),
+    .test_enable (scan_en),
+    .gated_clk   (snoop_clk)
+  );
+
+  tub_clock_gate u_boundary_gate (
+    .clk         (root_clk),
+    .enable      (boundary_enable),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
   // scan chains are stitched later in the flow
   assign scan_out = '0;
 
@@ -169,11 +190,12 @@ module tub_slice
   logic                      grant_data_q;
   logic                      grant_rsp_q;
 
-  always_ff @(posedge root_clk) begin
+  // The slice number is a constant, loaded while the reset holds the gate open.
+  always_ff @(posedge boundary_clk) begin
     slice_id_q <= slice_id;
   end
 
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (!rst_n) begin
       response_valid_q <= '0;
     end else if ((|host_rsp_valid) || (|response_valid_q)) begin
@@ -182,7 +204,7 @@ module tub_slice
   end
 
   for (genvar s = 0; s < 2; s++) begin : response_register
-    always_ff @(posedge root_clk) begin
+    always_ff @(posedge boundary_clk) begin
       if (host_rsp_valid[s]) begin
         response_opcode_q[s] <= host_rsp_opcode[s*3 +: 3];
         response_cqid_q[s] <= host_rsp_cqid[s*QID_BITS +: QID_BITS];
@@ -191,7 +213,7 @@ module tub_slice
     end
   end
 
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge boundary_clk) begin
     if (!rst_n) begin
       grant_own_q <= 1'b0;
       grant_evict_q <= 1'b0;
@@ -266,7 +288,7 @@ module tub_slice
   tub_write_set_table u_table (
     .clk                 (control_clk),
     .table_clk           (table_clk),
-    .snoop_clk           (root_clk),
+    .snoop_clk           (snoop_clk),
     .rst_n               (rst_n),
     .line_lookup         (line_lookup),
     .slot_close          (stream_out_close),
@@ -322,8 +344,10 @@ module tub_slice
   logic [2:0]             rsp_opcode;
   logic [QID_BITS-1:0]    rsp_uqid;
 
+  logic snoop_busy_any;
+
   tub_snoop_responder u_snoop_responder (
-    .clk              (root_clk),
+    .clk              (snoop_clk),
     .rst_n            (rst_n),
     .slice_id         (slice_id_q),
     .host_snp_valid   (host_snp_valid),
@@ -359,7 +383,8 @@ module tub_slice
     .request_rsp      (request_rsp),
     .rsp_valid        (rsp_valid),
     .rsp_opcode       (rsp_opcode),
-    .rsp_uqid         (rsp_uqid)
+    .rsp_uqid         (rsp_uqid),
+    .busy             (snoop_busy_any)
   );
 
   // key read port, shared by the two pickers
@@ -411,7 +436,7 @@ module tub_slice
 
   tub_commit_sequencer u_commit_sequencer (
     .clk                 (control_clk),
-    .outcome_clk         (root_clk),
+    .outcome_clk         (boundary_clk),
     .rst_n               (rst_n),
     .slice_id            (slice_id_q),
     .outcome_commit_in   (outcome_commit),
@@ -558,6 +583,16 @@ module tub_slice
                          || egress_out_rsp_valid || grant_own_q || grant_evict_q || grant_data_q || grant_rsp_q;
   assign egress_data_enable = egress_in_data_valid || grant_data_q;
   assign data_enable = line_lookup || read_inflight;
+
+  // The snoop responder and the table's snoop hit register change only on a new
+  // snoop, a response grant, or while the responder is busy (its own registers
+  // say so); the boundary registers of the host responses, grants and outcomes
+  // only on a new input or while one is held. Both run in reset.
+  assign snoop_enable = !rst_n || host_snp_valid || grant_rsp_q || snoop_busy_any;
+  assign boundary_enable = !rst_n || (|host_rsp_valid) || grant_own || grant_evict || grant_data || grant_rsp
+                           || (|outcome_commit) || (|outcome_abort) || (|response_valid_q) || grant_own_q
+                           || grant_evict_q || grant_data_q || grant_rsp_q || (|outcome_commit_q)
+                           || (|outcome_abort_q);
 
   // control gate: the table state, the ownership engine and the commit sequencer
   // sleep while the table is empty and no line, closing, host response, grant or

@@ -56,7 +56,11 @@ module tub_snoop_responder
   output logic                                   request_rsp,
   output logic                                   rsp_valid,
   output logic [2:0]                             rsp_opcode,
-  output logic [QID_BITS-1:0]                    rsp_uqid
+  output logic [QID_BITS-1:0]                    rsp_uqid,
+
+  // Some register here may change in the next edge without a new snoop or a
+  // response grant: the slice gates this unit's clock on it.
+  output logic                                   busy
 );
 
   localparam int QUEUE_SLOTS = SNOOP_CREDITS;
@@ -355,6 +359,13 @@ module tub_snoop_responder
     .head_data  (rsp_head),
     .count      ()
   );
+
+  // Without a new snoop or a response grant, a register here changes only while
+  // a snoop is in the address or hit stage, a slot is valid or still marked
+  // blocked, a response is queued or its request pulse is high: a lookup needs
+  // a valid address stage, an insertion a valid hit stage, a read, response or
+  // outcome a valid slot, and a pop a queued response.
+  assign busy = snoop_valid_q | hit_valid_q | (|slot_valid_q) | (|slot_blocked_q) | rsp_valid | request_rsp;
 
   assign rsp_opcode = rsp_head[2+QID_BITS:QID_BITS];
   assign rsp_uqid = rsp_head[QID_BITS-1:0];
