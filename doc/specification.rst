@@ -322,15 +322,18 @@ register sit near the middle of the slice.
    * - S2
      - Abort request register (``vote_abort_snoop``) and response queued, or snoop held. The abort leaves the slice
 
-The snoop path and the control logic run on the slice's always-on clock branch, since snoops arrive when the block is
-idle.
+The snoop path has a clock gate of its own that opens on an arriving snoop and stays open while a snoop is in flight
+in the slice (Clock selection and gating), since snoops arrive when the block is idle.
 
 Host messages
 -------------
 
 The link merge takes snoops and H2D responses into its input registers and sends them to all eight slices through one
 transport register, so every slice gets each message in the same cycle: port cycle 0, merge input register cycle 1,
-transport register cycle 2, slice input register cycle 3, table updated for cycle 4. A response and a snoop that reach
+transport register cycle 2, slice input register cycle 3, table updated for cycle 4. The transport register is built
+as two equal copies loaded from the same input register, one for the four slices of the west half (columns 0 and 1)
+and one for the east half, so that each copy lies in the middle of its four slices and no wire from it crosses the
+whole die. A response and a snoop that reach
 a slice in the same cycle are applied response first. The latency is well inside the bound of 8 cycles in Interface,
 Requests that meet.
 
@@ -497,12 +500,20 @@ Each slice selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both high
      - A data beat arriving from the west or granted here
    * - Data path
      - A line write, an SRAM read or read data to move
-   * - Snoop responder, input registers
+   * - Snoop (snoop responder, the table's snoop hit register)
+     - A snoop arriving, a response grant, or a snoop in the address or hit stage, a valid or still blocked queue
+       slot, a queued response or its request pulse
+   * - Boundary (host response, grant and outcome input registers, slice number)
+     - A host response, grant or outcome arriving or held in its register
+   * - SRAMs, the data store's read control, the control gate's hold count
      - Always on
 
-The gates take ``scan_en`` as their test enable. Finer gating comes from synthesis. The control gate is what lets a
-slice sleep through snoops: a snoop that finds no entry only queues a HitI response, which the always-on snoop
-responder and the egress hop carry, so nothing on the control clock would change. The 8 cycles after the last cause let
+Every gate also opens while the reset is asserted, since the registers behind it reset synchronously. The gates take
+``scan_en`` as their test enable. Finer gating comes from synthesis, which gates registers with a load enable but not
+those with a synchronous reset as well, nor those whose enable comes straight from a port. The control gate is what
+lets a slice sleep through snoops: a snoop that finds no entry only queues a HitI response, which the snoop responder
+and the egress hop carry, so nothing on the control clock would change. The snoop gate opens for two cycles in a
+slice that does not own the snooped line, and until the response is granted in the one that does. The 8 cycles after the last cause let
 a freed entry reach the credit count and a closed tag its vote before the clock stops. Placing the gates at the slice root
 lets an idle slice stop most of its clock tree, which is what keeps idle power low while snoops keep arriving, at the
 cost of a deeper tree to balance against the skew target and the shift hold checks.
@@ -511,7 +522,33 @@ In the top, the core flops and the ``pclk`` flops each get a ``tub_clock_mux`` t
 The wide payload registers of the top have their own gates: the distributor's skid, head and stream registers open on
 a fabric transfer, a waiting skid line and a valid head line, and the link merge's D2H request and data registers on an
 arriving message. Each enable is a superset of its registers' load condition, taken from registers and the fabric
-handshake, so that it arrives early in the cycle.
+handshake, so that it arrives early in the cycle. The other gates of the top, each also open in reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Enable
+   * - Coordinator, one slice's vote registers (8 gates)
+     - A vote of that slice differs from its register
+   * - Coordinator, settle line
+     - A decision in the decision register or in the line
+   * - Coordinator, decision, transport, completion and tag state
+     - A ready vote of slice 0, any abort vote, a line notice, a decided tag, a decision or outcome in its register,
+       the settle line's last stage, an offered completion or a completion event
+   * - Link merge, snoop and H2D response input payloads
+     - The port's valid
+   * - Link merge, arbiter state, message counts and grant register
+     - A request in the request registers, a waiting message or a grant in the grant register
+   * - Link merge, arrival and grant delay lines (one gate each)
+     - A bit entering or in the line
+   * - Distributor, free-entry counters
+     - A launch or a returned credit
+   * - Registers, each event counter; the snapshot
+     - The counter's increment; the snapshot request
+   * - Registers, APB read data and error (``pclk``)
+     - An access about to enter its access phase, or read data or error still held
 
 Modes
 =====
@@ -841,7 +878,8 @@ Power and threshold voltage
 
 The idle workload has no open transaction and one snoop every eight cycles. Its standard-cell power must stay at or
 below 15% of that of the full-load workload (the testbench's sustained fill and drain), leakage included. The root
-gates stop the control, table, hop and data branches while the slice is idle, so idle power is mostly the snoop
-responder, the top's always-on registers, the clock trunks and leakage. At SS, 100 C an SLVT cell leaks about 40 times an RVT cell, and at the 35% cap that
+gates stop the control, table, hop and data branches while the slice is idle, and the snoop gate runs the snoop path
+only while a snoop is in flight, so idle power is mostly the snoop path, the clock trunks to the gates, the SRAMs'
+clock branch and leakage. At SS, 100 C an SLVT cell leaks about 40 times an RVT cell, and at the 35% cap that
 is several milliwatts at idle, so synthesis starts from RVT and SLVT is used only on paths that fail without it.
 
