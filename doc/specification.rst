@@ -331,9 +331,8 @@ Host messages
 The link merge takes snoops and H2D responses into its input registers and sends them to all eight slices through one
 transport register, so every slice gets each message in the same cycle: port cycle 0, merge input register cycle 1,
 transport register cycle 2, slice input register cycle 3, table updated for cycle 4. The transport register is built
-as two equal copies loaded from the same input register, one for the four slices of the west half (columns 0 and 1)
-and one for the east half, so that each copy lies in the middle of its four slices and no wire from it crosses the
-whole die. A response and a snoop that reach
+as four equal copies loaded from the same input register, one for the two slices of each column, so that each copy
+lies at its column and no wire from it to a slice crosses more than one column. A response and a snoop that reach
 a slice in the same cycle are applied response first. The latency is well inside the bound of 8 cycles in Interface,
 Requests that meet.
 
@@ -534,14 +533,18 @@ handshake, so that it arrives early in the cycle. The other gates of the top, ea
      - A vote of that slice differs from its register
    * - Coordinator, settle line
      - A decision in the decision register or in the line
-   * - Coordinator, decision, transport, completion and tag state
-     - A ready vote of slice 0, any abort vote, a line notice, a decided tag, a decision or outcome in its register,
-       the settle line's last stage, an offered completion or a completion event
+   * - Coordinator, decision, completion and tag state
+     - A ready vote of slice 0, any abort vote, a line notice, a decided tag, a decision in its register, the settle
+       line's last stage, an offered completion or a completion event
+
+The coordinator's transport register and the link merge's grant register and grant delay lines launch paths across
+the die to the slices and stay on the core clock: behind a gate, the tree reached the grant register about 100 ps
+later than the ungated registers, which those paths do not have.
    * - Link merge, snoop and H2D response input payloads
      - The port's valid
-   * - Link merge, arbiter state, message counts and grant register
-     - A request in the request registers, a waiting message or a grant in the grant register
-   * - Link merge, arrival and grant delay lines (one gate each)
+   * - Link merge, arbiter state and message counts
+     - A request in the request registers or a waiting message
+   * - Link merge, arrival delay line
      - A bit entering or in the line
    * - Distributor, free-entry counters
      - A launch or a returned credit

@@ -181,14 +181,14 @@ module tub
   logic [SLICES-1:0][2:0]                 egress_out_rsp_opcode;
   logic [SLICES-1:0][QID_BITS-1:0]        egress_out_rsp_uqid;
 
-  // host messages, one copy for each half of the slices (west: columns 0 and 1)
-  logic [1:0]                             host_snp_valid;
-  logic [1:0][LINE_ADDR_BITS-1:0]         host_snp_addr;
-  logic [1:0][QID_BITS-1:0]               host_snp_uqid;
-  logic [1:0][1:0]                        host_rsp_valid;
-  logic [1:0][5:0]                        host_rsp_opcode;
-  logic [1:0][2*QID_BITS-1:0]             host_rsp_cqid;
-  logic [1:0][2*QID_BITS-1:0]             host_rsp_uqid;
+  // host messages, one copy for the two slices of each column
+  logic [3:0]                             host_snp_valid;
+  logic [3:0][LINE_ADDR_BITS-1:0]         host_snp_addr;
+  logic [3:0][QID_BITS-1:0]               host_snp_uqid;
+  logic [3:0][1:0]                        host_rsp_valid;
+  logic [3:0][5:0]                        host_rsp_opcode;
+  logic [3:0][2*QID_BITS-1:0]             host_rsp_cqid;
+  logic [3:0][2*QID_BITS-1:0]             host_rsp_uqid;
 
   // votes and outcomes
   logic [SLICES-1:0][TAGS-1:0]            vote_ready;
@@ -524,13 +524,13 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[1]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[1]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[1]),
-    .host_snp_valid         (host_snp_valid[0]),
-    .host_snp_addr          (host_snp_addr[0]),
-    .host_snp_uqid          (host_snp_uqid[0]),
-    .host_rsp_valid         (host_rsp_valid[0]),
-    .host_rsp_opcode        (host_rsp_opcode[0]),
-    .host_rsp_cqid          (host_rsp_cqid[0]),
-    .host_rsp_uqid          (host_rsp_uqid[0]),
+    .host_snp_valid         (host_snp_valid[1]),
+    .host_snp_addr          (host_snp_addr[1]),
+    .host_snp_uqid          (host_snp_uqid[1]),
+    .host_rsp_valid         (host_rsp_valid[1]),
+    .host_rsp_opcode        (host_rsp_opcode[1]),
+    .host_rsp_cqid          (host_rsp_cqid[1]),
+    .host_rsp_uqid          (host_rsp_uqid[1]),
     .vote_ready             (vote_ready[1]),
     .vote_abort_snoop       (vote_abort_snoop[1]),
     .vote_abort_conflict    (vote_abort_conflict[1]),
@@ -593,13 +593,13 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[2]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[2]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[2]),
-    .host_snp_valid         (host_snp_valid[1]),
-    .host_snp_addr          (host_snp_addr[1]),
-    .host_snp_uqid          (host_snp_uqid[1]),
-    .host_rsp_valid         (host_rsp_valid[1]),
-    .host_rsp_opcode        (host_rsp_opcode[1]),
-    .host_rsp_cqid          (host_rsp_cqid[1]),
-    .host_rsp_uqid          (host_rsp_uqid[1]),
+    .host_snp_valid         (host_snp_valid[2]),
+    .host_snp_addr          (host_snp_addr[2]),
+    .host_snp_uqid          (host_snp_uqid[2]),
+    .host_rsp_valid         (host_rsp_valid[2]),
+    .host_rsp_opcode        (host_rsp_opcode[2]),
+    .host_rsp_cqid          (host_rsp_cqid[2]),
+    .host_rsp_uqid          (host_rsp_uqid[2]),
     .vote_ready             (vote_ready[2]),
     .vote_abort_snoop       (vote_abort_snoop[2]),
     .vote_abort_conflict    (vote_abort_conflict[2]),
@@ -662,13 +662,13 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[3]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[3]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[3]),
-    .host_snp_valid         (host_snp_valid[1]),
-    .host_snp_addr          (host_snp_addr[1]),
-    .host_snp_uqid          (host_snp_uqid[1]),
-    .host_rsp_valid         (host_rsp_valid[1]),
-    .host_rsp_opcode        (host_rsp_opcode[1]),
-    .host_rsp_cqid          (host_rsp_cqid[1]),
-    .host_rsp_uqid          (host_rsp_uqid[1]),
+    .host_snp_valid         (host_snp_valid[3]),
+    .host_snp_addr          (host_snp_addr[3]),
+    .host_snp_uqid          (host_snp_uqid[3]),
+    .host_rsp_valid         (host_rsp_valid[3]),
+    .host_rsp_opcode        (host_rsp_opcode[3]),
+    .host_rsp_cqid          (host_rsp_cqid[3]),
+    .host_rsp_uqid          (host_rsp_uqid[3]),
     .vote_ready             (vote_ready[3]),
     .vote_abort_snoop       (vote_abort_snoop[3]),
     .vote_abort_conflict    (vote_abort_conflict[3]),
@@ -800,13 +800,13 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[5]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[5]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[5]),
-    .host_snp_valid         (host_snp_valid[0]),
-    .host_snp_addr          (host_snp_addr[0]),
-    .host_snp_uqid          (host_snp_uqid[0]),
-    .host_rsp_valid         (host_rsp_valid[0]),
-    .host_rsp_opcode        (host_rsp_opcode[0]),
-    .host_rsp_cqid          (host_rsp_cqid[0]),
-    .host_rsp_uqid          (host_rsp_uqid[0]),
+    .host_snp_valid         (host_snp_valid[1]),
+    .host_snp_addr          (host_snp_addr[1]),
+    .host_snp_uqid          (host_snp_uqid[1]),
+    .host_rsp_valid         (host_rsp_valid[1]),
+    .host_rsp_opcode        (host_rsp_opcode[1]),
+    .host_rsp_cqid          (host_rsp_cqid[1]),
+    .host_rsp_uqid          (host_rsp_uqid[1]),
     .vote_ready             (vote_ready[5]),
     .vote_abort_snoop       (vote_abort_snoop[5]),
     .vote_abort_conflict    (vote_abort_conflict[5]),
@@ -869,13 +869,13 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[6]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[6]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[6]),
-    .host_snp_valid         (host_snp_valid[1]),
-    .host_snp_addr          (host_snp_addr[1]),
-    .host_snp_uqid          (host_snp_uqid[1]),
-    .host_rsp_valid         (host_rsp_valid[1]),
-    .host_rsp_opcode        (host_rsp_opcode[1]),
-    .host_rsp_cqid          (host_rsp_cqid[1]),
-    .host_rsp_uqid          (host_rsp_uqid[1]),
+    .host_snp_valid         (host_snp_valid[2]),
+    .host_snp_addr          (host_snp_addr[2]),
+    .host_snp_uqid          (host_snp_uqid[2]),
+    .host_rsp_valid         (host_rsp_valid[2]),
+    .host_rsp_opcode        (host_rsp_opcode[2]),
+    .host_rsp_cqid          (host_rsp_cqid[2]),
+    .host_rsp_uqid          (host_rsp_uqid[2]),
     .vote_ready             (vote_ready[6]),
     .vote_abort_snoop       (vote_abort_snoop[6]),
     .vote_abort_conflict    (vote_abort_conflict[6]),
@@ -938,13 +938,13 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[7]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[7]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[7]),
-    .host_snp_valid         (host_snp_valid[1]),
-    .host_snp_addr          (host_snp_addr[1]),
-    .host_snp_uqid          (host_snp_uqid[1]),
-    .host_rsp_valid         (host_rsp_valid[1]),
-    .host_rsp_opcode        (host_rsp_opcode[1]),
-    .host_rsp_cqid          (host_rsp_cqid[1]),
-    .host_rsp_uqid          (host_rsp_uqid[1]),
+    .host_snp_valid         (host_snp_valid[3]),
+    .host_snp_addr          (host_snp_addr[3]),
+    .host_snp_uqid          (host_snp_uqid[3]),
+    .host_rsp_valid         (host_rsp_valid[3]),
+    .host_rsp_opcode        (host_rsp_opcode[3]),
+    .host_rsp_cqid          (host_rsp_cqid[3]),
+    .host_rsp_uqid          (host_rsp_uqid[3]),
     .vote_ready             (vote_ready[7]),
     .vote_abort_snoop       (vote_abort_snoop[7]),
     .vote_abort_conflict    (vote_abort_conflict[7]),

@@ -164,20 +164,18 @@ module tub_coordinator
   logic [TAGS-1:0] decided_commit;
   logic [TAGS-1:0] decided_abort;
 
-  // Clock of the decision, transport, completion and tag-state registers. It
-  // opens on a superset of their load conditions, all from registers: a
-  // commit needs a ready vote of slice 0, an abort a snoop or conflict vote or
-  // a line notice, a first or last line a notice, a completion a decided tag
-  // or an offer, and the transport and event registers load zeros once their
-  // sources are zero.
+  // Clock of the decision, completion and tag-state registers. It opens on a
+  // superset of their load conditions, all from registers: a commit needs a
+  // ready vote of slice 0, an abort a snoop or conflict vote or a line notice,
+  // a first or last line a notice, a completion a decided tag or an offer, and
+  // the decision and event registers load zeros once their sources are zero.
   logic state_clk;
   logic offer_valid;
   logic state_enable;
 
   assign state_enable = (|ready_seen[0]) | (|any_snoop) | (|any_conflict) | taken_seen | notice_seen
-                        | (|decided) | (|decided_commit) | (|decided_abort) | (|outcome_commit)
-                        | (|outcome_abort) | (|settle_delay[SETTLE_STAGES-1]) | offer_valid | commit_event
-                        | abort_event | ~rst_n;
+                        | (|decided) | (|decided_commit) | (|decided_abort) | (|settle_delay[SETTLE_STAGES-1])
+                        | offer_valid | commit_event | abort_event | ~rst_n;
 
   tub_clock_gate u_state_gate (
     .clk         (clk),
@@ -196,8 +194,9 @@ module tub_coordinator
     end
   end
 
-  // transport register
-  always_ff @(posedge state_clk) begin
+  // transport register, on the core clock: it launches the paths to all eight
+  // slices, and the core clock's tree reaches it with the least insertion
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       outcome_commit <= '0;
       outcome_abort <= '0;

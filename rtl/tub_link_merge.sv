@@ -49,14 +49,14 @@ module tub_link_merge
   input  logic                          lnk_d2h_data_credit,
 
   // snoops and responses to all slices
-  // two equal copies: [0] for the west half of the slices, [1] for the east
-  output logic [1:0]                        host_snp_valid,
-  output logic [1:0][LINE_ADDR_BITS-1:0]    host_snp_addr,
-  output logic [1:0][QID_BITS-1:0]          host_snp_uqid,
-  output logic [1:0][1:0]                   host_rsp_valid,
-  output logic [1:0][5:0]                   host_rsp_opcode,
-  output logic [1:0][2*QID_BITS-1:0]        host_rsp_cqid,
-  output logic [1:0][2*QID_BITS-1:0]        host_rsp_uqid,
+  // four equal copies, [c] for the two slices of column c
+  output logic [3:0]                        host_snp_valid,
+  output logic [3:0][LINE_ADDR_BITS-1:0]    host_snp_addr,
+  output logic [3:0][QID_BITS-1:0]          host_snp_uqid,
+  output logic [3:0][1:0]                   host_rsp_valid,
+  output logic [3:0][5:0]                   host_rsp_opcode,
+  output logic [3:0][2*QID_BITS-1:0]        host_rsp_cqid,
+  output logic [3:0][2*QID_BITS-1:0]        host_rsp_uqid,
 
   // east end of the egress chains, index 0 south, 1 north
   input  logic [1:0]                        egress_own_valid,
@@ -152,35 +152,50 @@ module tub_link_merge
     end
   end
 
-  // Host register, one stage between the east edge and the slices, in two equal
-  // copies: one for the four slices of the west half and one for the east half,
-  // so that each copy lies near the middle of its four slices and no wire from
-  // it crosses the whole die.
-  for (genvar h = 0; h < 2; h++) begin : g_host
+  // Host register, one stage between the east edge and the slices, in four equal
+  // copies: one for the two slices of each column, so that each copy lies at its
+  // column and no wire from it to a slice crosses more than one column.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_host
+    logic                      snp_valid_q;
+    logic [LINE_ADDR_BITS-1:0] snp_addr_q;
+    logic [QID_BITS-1:0]       snp_uqid_q;
+    logic [1:0]                rsp_valid_q;
+    logic [5:0]                rsp_opcode_q;
+    logic [2*QID_BITS-1:0]     rsp_cqid_q;
+    logic [2*QID_BITS-1:0]     rsp_uqid_q;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        host_snp_valid[h] <= 1'b0;
-        host_rsp_valid[h] <= '0;
+        snp_valid_q <= 1'b0;
+        rsp_valid_q <= '0;
       end else begin
-        host_snp_valid[h] <= snoop_in_valid;
-        host_rsp_valid[h] <= response_in_valid;
+        snp_valid_q <= snoop_in_valid;
+        rsp_valid_q <= response_in_valid;
       end
     end
 
     always_ff @(posedge clk) begin
       if (snoop_in_valid) begin
-        host_snp_addr[h] <= snoop_in_addr;
-        host_snp_uqid[h] <= snoop_in_uqid;
+        snp_addr_q <= snoop_in_addr;
+        snp_uqid_q <= snoop_in_uqid;
       end
     end
 
     always_ff @(posedge clk) begin
       if (|response_in_valid) begin
-        host_rsp_opcode[h] <= response_in_opcode;
-        host_rsp_cqid[h] <= response_in_cqid;
-        host_rsp_uqid[h] <= response_in_uqid;
+        rsp_opcode_q <= response_in_opcode;
+        rsp_cqid_q <= response_in_cqid;
+        rsp_uqid_q <= response_in_uqid;
       end
     end
+
+    assign host_snp_valid[c] = snp_valid_q;
+    assign host_snp_addr[c] = snp_addr_q;
+    assign host_snp_uqid[c] = snp_uqid_q;
+    assign host_rsp_valid[c] = rsp_valid_q;
+    assign host_rsp_opcode[c] = rsp_opcode_q;
+    assign host_rsp_cqid[c] = rsp_cqid_q;
+    assign host_rsp_uqid[c] = rsp_uqid_q;
   end
 
   assign snoop_event = snoop_in_valid;
@@ -330,15 +345,16 @@ module tub_link_merge
 
   logic [SLICES-1:0][LANES-1:0] grant_register;
 
-  // Clock of the arbiter state, the message counts and the grant register.
-  // Each of them changes only while a request comes in, a message waits or a
-  // grant is in the register: a grant needs a waiting message, and a count
-  // changes only on a request or a grant.
+  // Clock of the arbiter state and the message counts. Each of them changes
+  // only while a request comes in or a message waits: a grant needs a waiting
+  // message, and a count changes only on a request or a grant. The grant
+  // register and its delay lines launch the paths to the slices and stay on
+  // the core clock, whose tree reaches them with the least insertion.
   logic count_clk;
 
   tub_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      ((|request_seen) | (|waiting) | (|grant_register) | ~rst_n),
+    .enable      ((|request_seen) | (|waiting) | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (count_clk)
   );
@@ -433,7 +449,7 @@ module tub_link_merge
   end
 
   // grant register
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_register <= '0;
     end else begin
@@ -455,7 +471,8 @@ module tub_link_merge
     end else begin : g_delayed
       tub_delay_line #(
         .STAGES (s % COLUMNS),
-        .WIDTH  (LANES)
+        .WIDTH  (LANES),
+        .GATED  (1'b0)
       ) u_grant_delay (
         .clk         (clk),
         .rst_n       (rst_n),
