@@ -66,3 +66,10 @@ foreach chain {0 1 2 3 4 5 6 7 48 49 50 51 52 53 54 55 64 65 66 67} {
 # shift mode. In function they arrive later, so hold repaired there alone can leave shift short: 3 ps at two link
 # inputs in run 12. Only the minimum is given, since the maximum in shift is far from binding.
 set_input_delay {*}$group0 -min 0 -add_delay [get_ports -filter "direction == input" {fab_* lnk_*}]
+
+# Hold margin on the fabric and link inputs in function. Flat timing through both levels counts their budgets from
+# the mean clock arrival over the registers of both levels, about 33 ps ahead of the top's own mean that these
+# constraints use, and the top's hold repair left 20 link inputs 9.5 ps short there (run 15). The flow therefore
+# repairs them against an earliest arrival 40 ps ahead of the budget's. This tightens the flow only; sign-off's
+# modes keep the budgets of the specification.
+set_input_delay {*}$core -min -40 -add_delay [get_ports -filter "direction == input" {fab_* lnk_*}]
