@@ -28,15 +28,15 @@ tub_slice,bench_one_row_lines_per_kcycle,1000
 tub_slice,bench_single_slice_lines_per_kcycle,399
 tub_slice,bench_steady_begin_ns,934
 tub_slice,bench_steady_end_ns,6805
-tub_slice,cell_area_um2,6104.98
-tub_slice,core_area_um2,15505.2
-tub_slice,die_area_um2,15775.3
+tub_slice,cell_area_um2,6211.72
+tub_slice,core_area_um2,15518.7
+tub_slice,die_area_um2,15789
 tub_slice,excepted_endpoints,0
 tub_slice,exceptions,4
-tub_slice,hold_slack_ns,0.005996
+tub_slice,hold_slack_ns,0.009715
 tub_slice,period_ns,1.176
-tub_slice,power_mw,8.45441
-tub_slice,setup_slack_ns,0.016074
-tub_slice,synth_cells,30226
-tub_slice,timed_endpoints,53394
-tub_slice,wire_length_um,454036
+tub_slice,power_mw,8.34142
+tub_slice,setup_slack_ns,0.007876
+tub_slice,synth_cells,30398
+tub_slice,timed_endpoints,53418
+tub_slice,wire_length_um,466386
