@@ -152,8 +152,8 @@ are the two protocol models.
      - serious
      - The counter is cleared while ``test_mode`` is low, so the first edge pulses group 0. The port ``tclk_phase``
        shows the next group at all times.
-     - Shift simulation on the final netlist, from function mode, with ``tclk_phase`` checked at every edge. The
-       shift after a capture is not simulated yet (listed in runs 10 and 15).
+     - Shift simulation on the final netlist, from function mode and again after a capture, with ``tclk_phase``
+       checked at every edge (run 16).
    * - 21
      - A change of ``test_mode`` or ``scan_en`` while ``pclk`` runs switches the APB flops' clock mux with a live
        input and can put a false edge on them.

@@ -211,9 +211,28 @@ def bench(level, module, table, shifts, seed):
     for (int step = 0; step < 4 * SHIFTS; step++) begin
 {"      pulse(step % 4);" if level == "tub" else "      if (step % 4 == 0) pulse(0); else #2.5;"}
     end
+    // A capture between two shifts, with the mode changes of the specification:
+    // scan_en falls with every clock stopped, one pulse of the functional clock
+    // captures, and scan_en rises again before the next shift. The chains then
+    // hold captured data, so the comparison starts again once the new pattern
+    // has filled each chain.
+    #10;
+    scan_en = 0;
+    #10;
+    clk = 1;
+    #2.5;
+    clk = 0;
+    #10;
+    scan_en = 1;
+    #10;
+{"    if (tclk_phase !== 2'd0) phase_errors++;" if level == "tub" else ""}
+    for (int c = 0; c < CHAINS; c++) count[c] = 0;
+    for (int step = 0; step < 4 * SHIFTS; step++) begin
+{"      pulse(step % 4);" if level == "tub" else "      if (step % 4 == 0) pulse(0); else #2.5;"}
+    end
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (mismatches[c] != 0 || compared[c] < length[c]) failed++;
+      if (mismatches[c] != 0 || compared[c] < 2 * length[c]) failed++;
       $display("CHAIN %0d cells %0d parity %0d group %0d shifts %0d compared %0d mismatches %0d first_miss %0d",
         index[c] + {first}, length[c], parity[c], group[c], count[c], compared[c], mismatches[c], first_miss[c]);
     end
@@ -313,14 +332,15 @@ def main():
         handle.write("chain,cells,parity,group,shifts,compared,mismatches,first_mismatch_shift\n")
         for chain, values in sorted(results.items()):
             handle.write(",".join(str(value) for value in [chain] + values) + "\n")
-    bad = [chain for chain, values in results.items() if values[5] or values[4] < values[0]]
+    bad = [chain for chain, values in results.items() if values[5] or values[4] < 2 * values[0]]
     compared = sum(values[4] for values in results.values())
     timing = f"build {built - started:.0f} s, run {finished - built:.0f} s"
     for chain in bad[:8]:
         values = results[chain]
         print(f"chain {chain}: {values[5]} of {values[4]} bits wrong, first at shift {values[6]}")
-    summary = (f"{len(table)} chains, {flops} scan flops, {compared} bits compared after "
-               f"{shifts} shifts, {len(bad)} chains wrong, {phase_errors} tclk_phase errors ({timing})")
+    summary = (f"{len(table)} chains, {flops} scan flops, {compared} bits compared over two shifts of "
+               f"{shifts} with a capture between, {len(bad)} chains wrong, {phase_errors} tclk_phase errors "
+               f"({timing})")
     if bad or phase_errors or failed:
         print(f"scan-shift FAIL {arguments.level}: {summary}")
         sys.exit(1)
