@@ -7,19 +7,19 @@ tub,bench_one_row_lines_per_kcycle,1000
 tub,bench_single_slice_lines_per_kcycle,399
 tub,bench_steady_begin_ns,934
 tub,bench_steady_end_ns,6805
-tub,cell_area_um2,4346.78
-tub,core_area_um2,163573
-tub,die_area_um2,164502
-tub,excepted_endpoints,11456
+tub,cell_area_um2,4634.69
+tub,core_area_um2,163852
+tub,die_area_um2,164780
+tub,excepted_endpoints,11564
 tub,exceptions,25
-tub,hold_slack_ns,0.005555
+tub,hold_slack_ns,0.009242
 tub,max_delays_ns,11.176
 tub,period_ns,1.176
-tub,power_mw,77.7564
-tub,setup_slack_ns,0.03975
-tub,synth_cells,15204
-tub,timed_endpoints,56471
-tub,wire_length_um,636425
+tub,power_mw,76.6732
+tub,setup_slack_ns,0.041371
+tub,synth_cells,16430
+tub,timed_endpoints,58658
+tub,wire_length_um,641890
 tub_slice,bench_cycles,9186
 tub_slice,bench_drain_lines_per_kcycle,1000
 tub_slice,bench_fill_lines_per_kcycle,1000
