@@ -771,12 +771,12 @@ fed by bumps at 50 um pitch for each rail over the whole top.
 Outline at the RTL freeze
 -------------------------
 
-The first synthesis and the layout replaced the estimates above. With 48 table entries the slice has 30,226 cells
-and 7,519 flops after synthesis, and 54% utilization after the scan swap gives a core of 123.50 x 125.55 um and a die
-of 124.58 x 126.63 um (15,775 um2). Two rows of four slices, the channels and the north and south margins (none wider
-than 11.84 um) and two strips of about 20 um give the top's core of 572.62 x 285.66 um and a die of
-573.70 x 286.74 um (164,502 um2). That die
-area is the figure that can join the limits as the goal on ``die_area_um2``.
+The first synthesis and the layout replaced the estimates above. With 48 table entries and the RTL frozen at run 16,
+the slice has 30,398 cells and 7,522 flops after synthesis, and 54% utilization after the scan swap gives a core of
+123.61 x 125.55 um and a die of 124.69 x 126.63 um (15,789 um2). Two rows of four slices, the channels and the north
+and south margins (none wider than 12 um) and two strips of about 20 um give the top a die of 574.13 x 287.01 um
+(164,780 um2). That die area is the figure that can join the limits as the goal on ``die_area_um2``. (At the first
+freeze, run 11, the figures were 15,775 um2 for the slice and 164,502 um2 for the top.)
 
 Budgets
 =======

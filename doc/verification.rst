@@ -135,8 +135,10 @@ polarities say. It runs once from function mode (the first pulse must be group 0
 netlist is in the map once, at the chain and position that the shift finds.
 
 Status: the shift runs through all 68 chains of the top with the slices' netlists inside, and through the 8 chains of
-the slice alone, on the layout netlists of runs 04 and 05, with no wrong bit. The pass after a capture is not written
-yet.
+the slice alone, with no wrong bit on the layout netlists of run 16, both before and after a capture: ``scan_en``
+falls with every clock stopped, one ``clk`` pulse captures, ``scan_en`` rises again, and a fresh pattern is compared
+once it has filled each chain. Its bad input (a clock gate's test enable tied low) fails both shifts; there is no
+bad input that fails only the shift after the capture.
 
 Four-state reset simulation
 ===========================
@@ -154,7 +156,7 @@ Equivalence
 CI proves the last netlist of its flow (after global placement) equal to the RTL. Sign-off proves the final netlist
 equal to the synthesized one and to the RTL, with each register's clock, edge and reset.
 
-Status: sign-off's equiv and rtl checks pass at both levels (runs 04 and 05). The CI proof of the stitched slice netlist
+Status: sign-off's equiv and rtl checks pass at both levels (run 16). The CI proof of the stitched slice netlist
 ends undecided within its budget, a listed miss.
 
 Sign-off
@@ -171,8 +173,8 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: both levels have had one whole run (runs 04 and 05), and neither passes yet. CI runs the lock, design, bench
-and mutant checks and the early checks of both levels.
+Status: both levels pass a whole run on the RTL of run 16 (SIGNOFF PASS). CI runs the lock, design, bench, mutant and
+coverage checks and the early checks of both levels.
 
 Project checks
 ==============
@@ -191,7 +193,7 @@ unparsed report, and each has been seen to fail once on a bad input before it is
    * - flat timing
      - Setup and hold over the whole hierarchy from each level's final netlist and parasitics, every mode and corner,
        including every slice boundary path, and the core skew of 100 ps over the registers of both levels
-     - runs; setup misses by 45.3 ps at the scan inputs, skew 84.6 ps
+     - passes (run 16): setup +43.4 ps at SS, hold +9.9 ps at FF, skew 89.1 ps
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
        shift simulation above)
@@ -199,13 +201,13 @@ unparsed report, and each has been seen to fail once on a bad input before it is
    * - shift IR drop
      - Static IR drop in shift mode, from the activity of random data in every chain at 1.25 times its peak, against
        each level's share in Specification, Budgets
-     - runs on the slice: 0.09% at 1.25 times; top not run
+     - passes (run 16): slice 0.096%, top 1.068% at 1.25 times
    * - idle power
      - Standard-cell power of the run idle over that of the run workload, leakage included, at most 15%
-     - written; not yet run on the final netlist
+     - passes (run 16): 10.9% at TT
    * - SLVT share
      - SLVT cells over all cells of each level, at most 35%
-     - runs; slice 3.0%, top 8.4%
+     - passes (run 16): slice 4.4%, top 7.6%
    * - floorplan
      - Slice utilization (54%), channel and margin widths (at most 12 um), strip widths, keep-outs, pin sides, macro
        orientation, chains within their partition and group, routing layers (slice to M6, top to M7)

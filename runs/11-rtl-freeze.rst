@@ -14,3 +14,5 @@ figure that can join the limits as the goal on ``die_area_um2`` (Specification, 
 
 Known with the frozen RTL: idle power is 17.8% of full load at TT against 15% (run 10), and the gates that would
 close it are named there.
+
+This freeze was superseded by the one of run 16 (commit ``fdb12be``), whose clock gates closed the idle power.

@@ -150,3 +150,23 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 4,347 and eight slices
+   * - 16
+     - 2026-12-23
+     - tub_slice
+     - snoop and boundary clock gates; whole sign-off (PASS)
+     - +7.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,324
+   * - 16
+     - 2026-12-23
+     - tub
+     - top clock gates, transport register per column; whole sign-off (PASS)
+     - +41.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,635 and eight slices
