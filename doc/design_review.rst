@@ -6,8 +6,8 @@ The architecture was reviewed before any design work by reviewers who had no par
 requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported
 only faults they could show with a failing case. The fixes changed the architecture, so the changed plan was reviewed
 again in the same way. Rows 1 to 15 come from the first review and rows 16 to 21 from the second. Rows 22 and 23 are
-hazards of the slice's control clock gate, which was added later for idle power; they were worked through when the
-gate was added, and the gate has not had an independent review yet. Every fix is part of the Specification and the
+hazards of the slice's control clock gate, which was added later for idle power, and row 24 of the gates added in run
+16; they were worked through when the gates were added, and the gates have not had an independent review yet. Every fix is part of the Specification and the
 Interface.
 
 Bench runs are named by their ``+test`` argument (Verification, Bench runs). The message model and the pipeline model
@@ -171,5 +171,15 @@ are the two protocol models.
      - A snoop arrives while the control clock is stopped and hits an entry, whose state then never changes.
      - minor
      - None needed: a snoop can hit only an occupied entry, and an occupied entry keeps the control gate open. The snoop
-       responder, its hit register and the response queue stay on the root clock.
+       responder, its hit register and the response queue have a gate of their own that opens on the arriving snoop
+       (row 24).
      - Bench runs snoop_race and idle.
+   * - 24
+     - A gate of run 16 closes while a register behind it still has to change: a queue slot's blocked flag, a queued
+       snoop response waiting for its grant, an outcome register clearing, or a synchronous reset. A response or
+       outcome is then lost or repeated.
+     - serious
+     - Each enable is a superset of its registers' load conditions (Specification, Clock selection and gating): the
+       snoop gate opens on a snoop, a response grant, or while the responder reports a snoop in its stages, a valid
+       or blocked slot, a queued response or its request pulse; every gate is open in reset.
+     - Bench, every run, at both levels; sign-off's bench on the final netlists (gatesim) and mutants (run 16).
