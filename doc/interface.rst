@@ -1094,12 +1094,12 @@ the egress chain, and the channel edge carries the rest.
      - in
      - 1, 40, 12
      - channel
-     - Snoop, sent to all eight slices
+     - Snoop, sent to all eight slices in the same cycle (from the transport register's copy for the slice's column)
    * - ``host_rsp_valid``, ``_opcode``, ``_cqid``, ``_uqid``
      - in
      - 2, 6, 24, 24
      - channel
-     - Both H2D response slots, sent to all eight slices
+     - Both H2D response slots, sent to all eight slices in the same cycle, as the snoop
    * - ``vote_ready``
      - out
      - 16
