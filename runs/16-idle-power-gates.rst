@@ -203,6 +203,15 @@ each chain; ``tclk_phase`` must name group 0 before the first pulse after the ca
 to fail on (a clock gate's test enable tied low) fails both shifts; no bad input was made that fails only the shift
 after the capture.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit ``64678d1``, with an empty ``HOME``, passed in 14 minutes 48 seconds. Its
+mutant draw on the top caught the same share as the sign-off run, with three survivors: the test clock generator's
+group 2 pulse (it moves only along the chains, which the RTL ties low), the APB reset synchronizer's test-mode bypass
+stuck at 0 (the same reset results) and the slice control gate's hold count loaded with 10 in place of 8 (the gate
+stays open two cycles longer, which no port shows).
+
 RTL freeze
 ==========
 
