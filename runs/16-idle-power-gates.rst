@@ -227,4 +227,5 @@ Next
 The idle power at SS (17.7%) is above 15%, mostly from leakage, which at SS is more than twice that at TT (5.67
 against 2.52 mW with the SRAMs'); the specification judges the limit at TT. The proof of the stitched slice against
 the RTL (``make ci-equiv``, 600 s) again ended undecided on this RTL (exit 2, the search for a register relation out of
-its share at 478 s, 964 registers without a partner, the inferred clock gates among them); it stays a listed miss.
+its share at 478 s, 964 registers without a partner, the inferred clock gates among them), and again with a budget of
+1,800 s (out of its share at 1,180 s); it stays a listed miss.
