@@ -60,9 +60,12 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
      - ``single_slice_lines_per_kcycle``
    * - snoop_race
      - Snoops against fill, GO_E, vote, commit and write-back. GO_E withheld for one line while its partner line is
-       snooped. Snoop on an Evicting line, then GO_WritePull with ``bogus``. In every slice, four snoops in a row fill
-       the snoop queue: held through an abort and through a commit (the lines must then be free again), on four
-       Committed lines, and four times on a single line, once while it is Owned and once while it is Committed
+       snooped. Snoop on an Evicting line, a new use of that line (a conflict, since the entry is kept), then
+       GO_WritePull with ``bogus``. In every slice, four snoops in a row fill the snoop queue: held through an abort
+       and through a commit (the lines must then be free again), on four Committed lines, and four times on a single
+       line, once while it is Owned and once while it is Committed. Every entry of slice 0 is snooped while it holds
+       an Owned line of a voted transaction, once under a tag and once under its complement, with all 16 tags open
+       from a core reset, and each such transaction must abort
      -
    * - abort_race
      - Snoop abort mid-stream, then immediate tag reuse. Abort with GO_E delayed, then reallocation. Abort with lines
@@ -93,9 +96,34 @@ The same runs are repeated on the synthesized and the final netlists by sign-off
 that sign-off plants in the RTL.
 
 Status: all twelve runs pass on the RTL in the simulator, in the four-state simulator and in the sign-off bench check,
-and on the top's netlists in run 05 (before the outputs between messages were checked). The bench now catches 28 of
-30 mutants over all modules and 18 of 20 in control logic, against 26 and 14 needed. The four survivors cannot reach a
-port (run 06).
+and on the final netlists of both levels (sign-off's gatesim, run 16). In the sign-off draws on the RTL of run 16 the
+bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic at the top, and 28 of 30 and 17 of 20 in
+the slice, against 26 and 14 needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor
+     - Why the bench does not see it
+   * - Top: the test clock generator's group 2 pulse, its phase constant changed
+     - Group 2's pulse moves only along the chains, which the RTL ties low until stitching
+   * - Top: the APB reset synchronizer's test-mode bypass stuck at 0
+     - The same reset results, since the second stage is cleared whenever the reset input is low
+   * - Top and slice: the control gate's hold count loaded with 10, or held open
+     - The gate stays open longer, which changes power but no port
+   * - Slice: the boundary gate's enable held open by ``|response_valid_q``
+     - Power only, as above
+   * - Slice: the shift clock input of the clock mux stuck high
+     - Only a shift shows it, and the RTL has no chains
+   * - Slice: the egress hop's DirtyEvict payload loaded whatever the valid
+     - The hop upstream holds its last message, so the reload changes nothing
+   * - Slice: ``read_free_after`` stuck at 1 in one entry's free request
+     - Not closed. The snoop_race run frees a kept entry after its forwarded read when every entry carries the
+       mutation (seen in a scratch copy), but sign-off's single-entry mutant survives, so the kept entry of that run
+       is not the mutated one
+
+The entry sweep of snoop_race, which snoops every entry under every tag bit, runs in slice 0 only.
 
 Protocol models
 ===============

@@ -212,6 +212,40 @@ group 2 pulse (it moves only along the chains, which the RTL ties low), the APB 
 stuck at 0 (the same reset results) and the slice control gate's hold count loaded with 10 in place of 8 (the gate
 stays open two cycles longer, which no port shows).
 
+Mutant survivors and the bench
+==============================
+
+The slice's sign-off draw left seven survivors. Two of them change the hit tag of a snoop that hits one particular
+entry (entries 16 and 25 under tags that differ in one bit), and one frees an entry after a forwarded read that should
+keep it. The snoop_race run now snoops every entry of slice 0 while it holds an Owned line of a voted transaction,
+once under a tag and once under its complement, and expects each such transaction to abort; and after the snoop of an
+Evicting line it sends a new use of that line, which must conflict. Both levels' bench checks pass, and the twelve
+runs take about 25 s in the simulator. ``signoff run --only lock,design,bench,mutants`` on each level then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - Slice, all modules
+     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+   * - Slice, control logic
+     - 17 of 20 (85.0%)
+     - 17 of 20 (85.0%)
+   * - Top, all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - Top, control logic
+     - 19 of 20 (95.0%)
+     - 19 of 20 (95.0%)
+
+The two hit-tag mutants are caught. The third still survives: in a scratch copy with the mutation in every entry the
+new check fails, but sign-off's mutant sits in one entry's free request, which the kept entry of the run is not. It
+is listed in Verification, Bench runs, with the other survivors, which change power only, move only along the chains
+or give the same reset.
+
 RTL freeze
 ==========
 
