@@ -246,8 +246,9 @@ new check fails, but sign-off's mutant sits in one entry's free request, which t
 is listed in Verification, Bench runs, with the other survivors, which change power only, move only along the chains
 or give the same reset.
 
-The whole sign-off runs above used the bench from before this change. With the new bench, only the lock, design,
-bench and mutants checks have run at each level; gatesim, the bench on the final netlists, has not been run again.
+The whole sign-off runs above used the bench from before this change. With the new bench, the lock, design, bench,
+mutants and gatesim checks (the bench on the final netlists, 24 of 24 items at each level) were run again at each
+level with ``--only`` and pass.
 
 RTL freeze
 ==========
