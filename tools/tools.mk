@@ -41,26 +41,32 @@ $(foreach level,tub_slice tub,$(eval $(call synth_rules,$(level))))
 
 synth-all: synth-tub_slice synth-tub
 
-# Equivalence of a netlist with the RTL. eqcheck refuses paths through the build link and inputs in its own folder,
-# so each job runs in the real folder with its inputs one level below.
+# Equivalence of a netlist with the RTL, in two proofs that share a copy of the netlist without its inferred clock
+# gates: the netlist against that copy, register by register, and the copy against the RTL. eqcheck leaves the
+# direct proof of a netlist with inferred gates undecided. It refuses paths through the build link and inputs in its
+# own folder, so each job runs in the real folder with its inputs one level below.
 EQUIV_NETLIST ?=
 equiv_folder = $(realpath build)/$(1)/equiv/$(2)
 
+# $(1) level, $(2) netlist, $(3) folder
+define equiv_proofs
+	@rm -rf $(3) && mkdir -p $(3)/gates/in $(3)/rtl/in
+	python3 scripts/ungate_clocks.py $(2) $(3)/ungated.v
+	tclsh tools/equiv_job.tcl $(1) $(3)/ungated.v build/$(1)/synth/hints $(3)/rtl "$(SYNTH_LIBS)" $(RTL_$(1))
+	tclsh tools/equiv_gates_job.tcl $(1) $(2) $(3)/ungated.v $(3)/rtl/in/ref.v.boxes $(3)/gates "$(SYNTH_LIBS)"
+	cd $(3)/gates && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$$$?; echo "netlist against its copy without inferred clock gates:"; tail -1 run.log; exit $$$$status
+	cd $(3)/rtl && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$$$?; echo "copy without inferred clock gates against the RTL:"; tail -1 run.log; exit $$$$status
+endef
+
 define equiv_rules
 equiv-$(1): $(SYNTH_NETLIST_$(1))
-	@rm -rf $$(call equiv_folder,$(1),synth) && mkdir -p $$(call equiv_folder,$(1),synth)/in
-	tclsh tools/equiv_job.tcl $(1) $(SYNTH_NETLIST_$(1)) build/$(1)/synth/hints $$(call equiv_folder,$(1),synth) \
-	  "$(SYNTH_LIBS)" $(RTL_$(1))
-	cd $$(call equiv_folder,$(1),synth) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-	  status=$$$$?; tail -3 run.log; exit $$$$status
+$(call equiv_proofs,$(1),$(SYNTH_NETLIST_$(1)),$$(call equiv_folder,$(1),synth))
 
 equiv-$(1)-layout:
 	@test -n "$$(EQUIV_NETLIST)" || { echo "give EQUIV_NETLIST=path"; exit 1; }
-	@rm -rf $$(call equiv_folder,$(1),layout) && mkdir -p $$(call equiv_folder,$(1),layout)/in
-	tclsh tools/equiv_job.tcl $(1) $$(EQUIV_NETLIST) build/$(1)/synth/hints $$(call equiv_folder,$(1),layout) \
-	  "$(SYNTH_LIBS)" $(RTL_$(1))
-	cd $$(call equiv_folder,$(1),layout) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-	  status=$$$$?; tail -3 run.log; exit $$$$status
+$(call equiv_proofs,$(1),$$(EQUIV_NETLIST),$$(call equiv_folder,$(1),layout))
 endef
 $(foreach level,tub_slice tub,$(eval $(call equiv_rules,$(level))))
 
