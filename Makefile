@@ -21,7 +21,7 @@ FLOW_COMMON := flow/load.tcl flow/pins.tcl
         slice-cts slice-route slice-gds slice-eco top-cts top-route top-gds top-eco layout images bump-table \
         signoff signoff-tub_slice signoff-tub \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-constraints-bad \
-        ci ci-flow ci-equiv ci-early ci-signoff ci-coverage FORCE
+        ci ci-flow ci-equiv equiv-bad ci-early ci-signoff ci-coverage FORCE
 
 all: place
 
@@ -237,15 +237,23 @@ check-constraints-bad: $(SYNTH_NETLIST_tub_slice)
 # equivalence of its stitched netlist, and the early sign-off of both levels
 ci-flow: slice-place check-floorplan-bad check-constraints-bad
 
-# An undecided or failed proof passes CI only while signoff/pending lists it.
-ci-equiv: build/tub_slice/5_scan_stitch.odb
-	@if EQUIV_WALL=600 $(MAKE) --no-print-directory equiv-tub_slice-layout EQUIV_NETLIST=build/tub_slice/5_scan_stitch.v; then \
-	  echo "equivalence of the stitched slice: proved"; \
-	elif grep -q '^tub_slice-equivalence ' signoff/pending; then \
-	  echo "equivalence of the stitched slice: not proved, a listed miss in signoff/pending"; \
-	else \
-	  echo "equivalence of the stitched slice: not proved"; exit 1; \
-	fi
+# The stitched slice and the synthesized top proved equal to their RTL, and the same proofs seen to fail on a
+# netlist with one clock gate held open
+ci-equiv: build/tub_slice/5_scan_stitch.odb $(SYNTH_NETLIST_tub)
+	@EQUIV_WALL=600 $(MAKE) --no-print-directory equiv-tub_slice-layout EQUIV_NETLIST=build/tub_slice/5_scan_stitch.v
+	@EQUIV_WALL=600 $(MAKE) --no-print-directory equiv-tub
+	@$(MAKE) --no-print-directory equiv-bad
+
+equiv-bad: build/tub_slice/5_scan_stitch.odb
+	@mkdir -p build/tests/equiv
+	@sed -E -f tests/cases/equivalence/open_clock_gate.sed build/tub_slice/5_scan_stitch.v > build/tests/equiv/open_gate.v
+	@! cmp -s build/tub_slice/5_scan_stitch.v build/tests/equiv/open_gate.v || { echo "the bad-input edit changed nothing"; exit 1; }
+	@EQUIV_WALL=600 $(MAKE) --no-print-directory equiv-tub_slice-layout EQUIV_NETLIST=build/tests/equiv/open_gate.v \
+	  > build/tests/equiv/open_gate.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then cat build/tests/equiv/open_gate.log; echo "equivalence passed a clock gate held open"; exit 1; fi; \
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' build/tests/equiv/open_gate.log || { \
+	  cat build/tests/equiv/open_gate.log; echo "equivalence did not answer 'not equivalent' on a clock gate held open"; exit 1; }; \
+	grep 'Verdict' build/tests/equiv/open_gate.log | cut -c1-160; echo "equivalence refused a clock gate held open, as it must"
 
 ci-early: build/tub_slice/6_detail_place.odb $(SLICE_VIEW_FILES) $(SYNTH_NETLIST_tub)
 	signoff run signoff/tub_slice.toml --early build/tub_slice/6_detail_place.def
@@ -302,6 +310,16 @@ scan-shift-bad:
 	fi; \
 	grep -q 'chains wrong' $(CHECKS)/scan_shift_bad.log || { cat $(CHECKS)/scan_shift_bad.log; exit 1; }; \
 	grep '^case\|^scan-shift' $(CHECKS)/scan_shift_bad.log; echo "scan-shift refused the closed clock gate, as it must"
+	@if python3 scripts/scan_shift.py --level tub --netlist $(call check_netlist,tub) \
+	    --slice-netlist $(call check_netlist,tub_slice) --case tests/cases/scan_shift/capture_clock_on_counter.txt \
+	    --work $(CHECKS)/scan_shift/bad_top --threads $(CHECK_THREADS) > $(CHECKS)/scan_shift_bad_top.log 2>&1; then \
+	  cat $(CHECKS)/scan_shift_bad_top.log; echo "scan-shift passed a test clock counter that counts the capture"; exit 1; \
+	fi; \
+	grep -Eq 'after the capture ([0-9]+) of \1 wrong bits and ([0-9]+) of \2 tclk_phase' $(CHECKS)/scan_shift_bad_top.log && \
+	  ! grep -q 'after the capture 0 of 0 wrong bits and 0 of 0' $(CHECKS)/scan_shift_bad_top.log || { \
+	  cat $(CHECKS)/scan_shift_bad_top.log; echo "scan-shift did not fail on the shift after the capture alone"; exit 1; }; \
+	grep '^case\|^scan-shift' $(CHECKS)/scan_shift_bad_top.log; \
+	echo "scan-shift refused the counter that counts the capture, after the capture only, as it must"
 
 # Scan map, a hand-off file of each level
 scan-map-slice:

@@ -110,25 +110,65 @@ def open_clock_gate(module, cells, chain_index, position):
     fail(f"no clock gate drives a flop of chain {chain_index} from position {position}")
 
 
-def apply_case(text, module, cells, case_path):
-    """Edits of a bad-input case, made to the netlist text."""
+def escaped(name):
+    return name if re.match(r"^[A-Za-z_][\w]*$", name) else "\\" + name + " "
+
+
+def statement_span(text, instance):
+    start = text.find(f"{instance.cell} {escaped(instance.name)}")
+    if start < 0:
+        fail(f"instance {instance.name} not found in the netlist text")
+    return start, text.find(");", start)
+
+
+def tie_test_enable(text, module, cells, settings):
+    gate = open_clock_gate(module, cells, int(settings["chain"]), int(settings["position"]))
+    start, end = statement_span(text, gate)
+    statement = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", text[start:end])
+    print(f"case: test enable of clock gate {gate.name} tied low")
+    return text[:start] + statement + text[end:]
+
+
+def clock_from_clk(text, module, settings):
+    """Registers under a prefix clocked by their own clock OR the functional clock."""
+    prefix = settings["prefix"]
+    chosen = [instance for instance in module.instances
+              if instance.name.startswith(prefix) and instance.net("CLK") is not None]
+    if not chosen:
+        fail(f"no register under {prefix} in {module.name}")
+    clocks = {instance.net("CLK") for instance in chosen}
+    if len(clocks) != 1:
+        fail(f"the registers under {prefix} have {len(clocks)} clock nets")
+    clock = clocks.pop()
+    bus_bit = re.match(r"^([A-Za-z_]\w*)\[\d+\]$", clock)
+    source = clock if bus_bit and bus_bit.group(1) in module.ranges else escaped(clock)
+    for instance in chosen:
+        start, end = statement_span(text, instance)
+        statement = re.sub(r"\.CLK\([^)]*\)", ".CLK(case_clock)", text[start:end])
+        text = text[:start] + statement + text[end:]
+    module_start = re.search(rf"\bmodule\s+{module.name}\b", text).start()
+    end = text.find("endmodule", module_start)
+    patch = (f"  wire case_clock;\n  OR2x2_ASAP7_75t_R case_clock_or (.A({source}), .B(clk), "
+             f".Y(case_clock));\n")
+    print(f"case: {len(chosen)} registers under {prefix} clocked by {clock} or clk")
+    return text[:end] + patch + text[end:]
+
+
+def apply_case(texts, modules, cells, case_path):
+    """Edits of a bad-input case, made to the netlist text of the module that each names."""
     for line in open(case_path):
         words = line.split("#")[0].split()
         if not words:
             continue
-        if words[0] != "tie_clock_gate_test_enable":
-            fail(f"unknown edit {words[0]} in {case_path}")
         settings = dict(word.split("=") for word in words[1:])
-        gate = open_clock_gate(module, cells, int(settings["chain"]), int(settings["position"]))
-        name = gate.name if re.match(r"^[A-Za-z_][\w$]*$", gate.name) and "$" not in gate.name else "\\" + gate.name + " "
-        start = text.find(f"{gate.cell} {name}")
-        end = text.find(");", start)
-        if start < 0:
-            fail(f"clock gate {gate.name} not found in the netlist text")
-        statement = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", text[start:end])
-        text = text[:start] + statement + text[end:]
-        print(f"case: test enable of clock gate {gate.name} tied low")
-    return text
+        if words[0] == "tie_clock_gate_test_enable":
+            texts["tub_slice"] = tie_test_enable(texts["tub_slice"], modules["tub_slice"], cells, settings)
+        elif words[0] == "clock_from_clk":
+            level = settings.get("level", "tub")
+            texts[level] = clock_from_clk(texts[level], modules[level], settings)
+        else:
+            fail(f"unknown edit {words[0]} in {case_path}")
+    return texts
 
 
 def bench(level, module, table, shifts, seed):
@@ -163,6 +203,9 @@ def bench(level, module, table, shifts, seed):
   int mismatches [CHAINS];
   int first_miss [CHAINS];
   int phase_errors;
+  bit captured;
+  int misses_after_capture;
+  int phase_errors_after_capture;
 
   task automatic pulse(input int g);
     for (int c = 0; c < CHAINS; c++) begin
@@ -172,7 +215,7 @@ def bench(level, module, table, shifts, seed):
       end
     end
     #0.625;
-{"    if (tclk_phase !== 2'(g)) phase_errors++;" if level == "tub" else ""}
+{"    if (tclk_phase !== 2'(g)) begin phase_errors++; if (captured) phase_errors_after_capture++; end" if level == "tub" else ""}
     #0.625;
 {"    tclk = 1;" if level == "tub" else "    scan_clk = 1;"}
     #0.625;
@@ -184,6 +227,7 @@ def bench(level, module, table, shifts, seed):
           if (scan_out[index[c]] !== (pattern[c][count[c] - length[c]] ^ parity[c])) begin
             if (mismatches[c] == 0) first_miss[c] = count[c];
             mismatches[c]++;
+            if (captured) misses_after_capture++;
           end
         end
       end
@@ -224,8 +268,9 @@ def bench(level, module, table, shifts, seed):
     clk = 0;
     #10;
     scan_en = 1;
+    captured = 1;
     #10;
-{"    if (tclk_phase !== 2'd0) phase_errors++;" if level == "tub" else ""}
+{"    if (tclk_phase !== 2'd0) begin phase_errors++; phase_errors_after_capture++; end" if level == "tub" else ""}
     for (int c = 0; c < CHAINS; c++) count[c] = 0;
     for (int step = 0; step < 4 * SHIFTS; step++) begin
 {"      pulse(step % 4);" if level == "tub" else "      if (step % 4 == 0) pulse(0); else #2.5;"}
@@ -237,6 +282,7 @@ def bench(level, module, table, shifts, seed):
         index[c] + {first}, length[c], parity[c], group[c], count[c], compared[c], mismatches[c], first_miss[c]);
     end
     $display("PHASE_ERRORS %0d", phase_errors);
+    $display("AFTER_CAPTURE misses %0d tclk_phase errors %0d", misses_after_capture, phase_errors_after_capture);
     $display("FAILED_CHAINS %0d", failed);
     $finish;
   end
@@ -278,14 +324,17 @@ def main():
 
     netlist_files = list(sources)
     if arguments.case:
-        # Edits go into the slice, whichever level runs
-        position = 0 if arguments.level == "tub_slice" else 1
-        text = apply_case(open(sources[position]).read(), modules["tub_slice"], cells, arguments.case)
-        edited = os.path.join(arguments.work, "edited.v")
-        with open(edited, "w") as handle:
-            handle.write(text)
-        netlist_files[position] = edited
-        modules.update(netlist.read(edited))
+        levels = [arguments.level] + (["tub_slice"] if arguments.level == "tub" else [])
+        texts = {level: open(path).read() for level, path in zip(levels, sources)}
+        edited = apply_case(dict(texts), modules, cells, arguments.case)
+        for position, level in enumerate(levels):
+            if edited[level] != texts[level]:
+                path = os.path.join(arguments.work, f"edited_{level}.v")
+                with open(path, "w") as handle:
+                    handle.write(edited[level])
+                netlist_files[position] = path
+                modules.update(netlist.read(path))
+        cells = write_models(models, modules, arguments.platform)
 
     table, _ = chain_table(arguments.level, modules)
     flops = sum(row[1] for row in table)
@@ -315,16 +364,20 @@ def main():
     finished = time.time()
 
     results = {}
-    phase_errors = failed = None
+    phase_errors = failed = after_capture = None
     for line in run.stdout.splitlines():
         match = re.match(r"CHAIN (\d+) cells (\d+) parity (\d) group (\d) shifts (\d+) compared (\d+) mismatches (\d+) first_miss (\d+)$", line)
         if match:
             results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
         elif line.startswith("PHASE_ERRORS"):
             phase_errors = int(line.split()[1])
+        elif line.startswith("AFTER_CAPTURE"):
+            match = re.match(r"AFTER_CAPTURE misses (\d+) tclk_phase errors (\d+)$", line)
+            if match:
+                after_capture = (int(match.group(1)), int(match.group(2)))
         elif line.startswith("FAILED_CHAINS"):
             failed = int(line.split()[1])
-    if run.returncode != 0 or failed is None or phase_errors is None or len(results) != len(table):
+    if run.returncode != 0 or failed is None or phase_errors is None or after_capture is None or len(results) != len(table):
         fail(f"simulation did not finish (exit {run.returncode}), see {arguments.work}/run.log")
 
     report = os.path.join(arguments.work, "chains.csv")
@@ -334,13 +387,15 @@ def main():
             handle.write(",".join(str(value) for value in [chain] + values) + "\n")
     bad = [chain for chain, values in results.items() if values[5] or values[4] < 2 * values[0]]
     compared = sum(values[4] for values in results.values())
+    misses = sum(values[5] for values in results.values())
     timing = f"build {built - started:.0f} s, run {finished - built:.0f} s"
     for chain in bad[:8]:
         values = results[chain]
         print(f"chain {chain}: {values[5]} of {values[4]} bits wrong, first at shift {values[6]}")
     summary = (f"{len(table)} chains, {flops} scan flops, {compared} bits compared over two shifts of "
-               f"{shifts} with a capture between, {len(bad)} chains wrong, {phase_errors} tclk_phase errors "
-               f"({timing})")
+               f"{shifts} with a capture between, {len(bad)} chains wrong, {phase_errors} tclk_phase errors; "
+               f"after the capture {after_capture[0]} of {misses} wrong bits and {after_capture[1]} of "
+               f"{phase_errors} tclk_phase errors ({timing})")
     if bad or phase_errors or failed:
         print(f"scan-shift FAIL {arguments.level}: {summary}")
         sys.exit(1)
