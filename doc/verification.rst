@@ -65,7 +65,10 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        and through a commit (the lines must then be free again), on four Committed lines, and four times on a single
        line, once while it is Owned and once while it is Committed. Every entry of slice 0 is snooped while it holds
        an Owned line of a voted transaction, once under a tag and once under its complement, with all 16 tags open
-       from a core reset, and each such transaction must abort
+       from a core reset, and each such transaction must abort. Every entry of slice 0 also holds an Evicting line
+       that is snooped while its write pull is held, in a table full of committed lines. Each such entry must be kept,
+       so new uses of those lines wait while the table is full and conflict once one write pull has freed an entry,
+       and every write pull then returns ``bogus`` data
      -
    * - abort_race
      - Snoop abort mid-stream, then immediate tag reuse. Abort with GO_E delayed, then reallocation. Abort with lines
@@ -95,10 +98,11 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
 The same runs are repeated on the synthesized and the final netlists by sign-off, and they must catch the mutants
 that sign-off plants in the RTL.
 
-Status: all twelve runs pass on the RTL in the simulator, in the four-state simulator and in the sign-off bench check,
-and on the final netlists of both levels (sign-off's gatesim, run 16). In the sign-off draws on the RTL of run 16 the
-bench catches 28 of 30 mutants over all modules and 19 of 20 in control logic at the top, and 28 of 30 and 17 of 20 in
-the slice, against 26 and 14 needed.
+Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels. They passed
+on the final netlists of both levels (sign-off's gatesim, run 16) before the Evicting sweep of snoop_race was added,
+and gatesim has not been repeated since. In the sign-off draws on the RTL of run 16 the bench catches 28 of 30 mutants
+over all modules and 19 of 20 in control logic at the top, and 29 of 30 and 17 of 20 in the slice, against 26 and 14
+needed.
 
 .. list-table::
    :header-rows: 1
@@ -118,12 +122,15 @@ the slice, against 26 and 14 needed.
      - Only a shift shows it, and the RTL has no chains
    * - Slice: the egress hop's DirtyEvict payload loaded whatever the valid
      - The hop upstream holds its last message, so the reload changes nothing
-   * - Slice: ``read_free_after`` stuck at 1 in one entry's free request
-     - Not closed. The snoop_race run frees a kept entry after its forwarded read when every entry carries the
-       mutation (seen in a scratch copy), but sign-off's single-entry mutant survives, so the kept entry of that run
-       is not the mutated one
 
-The entry sweep of snoop_race, which snoops every entry under every tag bit, runs in slice 0 only.
+The entry sweeps of snoop_race, which snoop every entry under every tag bit and every entry while it is Evicting, run
+in slice 0 only.
+
+Interface gives no bound on the DirtyEvicts that a slice sends while their write pulls wait. The block sends 16 per
+slice and holds the rest back, so the Evicting sweep snoops its lines in rounds, as their DirtyEvicts reach the host,
+and only the first round meets a full table. In that round the last snooped line gets no new use, because its write
+pull frees the entry through which the other uses pass. That entry is checked only by the waiting uses and by its
+``bogus`` write-back.
 
 Protocol models
 ===============
