@@ -560,7 +560,7 @@ A transaction is a group of lines with one tag, sent on the fabric request chann
 ``fab_req_last`` high. It opens with its first line. Lines of up to 16 open transactions may interleave in any order.
 The same line address may occur more than once in a transaction. The data of the later line replaces that of the
 earlier one and no second request is sent. A transaction may hold any number of lines, but a transaction that needs
-more than 64 entries in one slice ends in a capacity abort.
+more than 48 entries in one slice ends in a capacity abort.
 
 For each line the block takes ownership with RdOwnNoData, carrying the line address and the line's ``cqid``. The host
 answers with GO_E. Once every line of the transaction is owned and the last line has arrived, the block commits the
@@ -613,7 +613,7 @@ the RdOwnNoData.
 Line states
 -----------
 
-Each slice keeps a table of 64 entries. An entry holds one line address of one use. Its state is not visible at the
+Each slice keeps a table of 48 entries (``TABLE_ENTRIES``). An entry holds one line address of one use. Its state is not visible at the
 ports, but the responses are given in terms of it, so the states and their port events are listed here.
 
 .. list-table::
@@ -641,6 +641,11 @@ ports, but the responses are given in terms of it, so the states and their port 
    * - Orphaned
      - Abort while the RdOwnNoData is outstanding. The entry keeps its ``cqid``
      - GO_E (to Free, without any message)
+
+A slice has at most 16 DirtyEvicts outstanding, counted from the moment an entry is chosen for its DirtyEvict until
+the entry is freed by the host's answer or the DirtyEvict is withdrawn. Further Committed entries stay Committed
+until one of these frees, and so remain open to the Committed rule of a snoop. The host therefore sees at most 16
+DirtyEvicts of one slice waiting for an answer.
 
 At most one entry in the block holds a given line address at any time. So the block never has two requests for one
 line address outstanding, and a second RdOwnNoData for an address is sent only after the entry of the earlier use
@@ -696,7 +701,7 @@ under these conditions:
   D2H request channel (two messages per cycle) needs its credits back within 16 cycles, and the D2H data channel within
   32 cycles.
 * The host answers two requests per cycle on the two H2D response slots, and each line's time from acceptance until its
-  entry is freed stays below 512 cycles on average (64 entries in each of eight slices at one line per cycle).
+  entry is freed stays below 384 cycles on average (48 entries in each of eight slices at one line per cycle).
 * Transactions are long enough for 16 tags. A transaction of ``L`` lines that takes ``C`` cycles from its first line
   to its completion needs ``L`` of at least ``C/16`` on average.
 * The fabric takes completions at once and offers a line in every cycle.
@@ -835,7 +840,7 @@ as follows:
 
 The count lags the slice by the credit latency, so a line that arrives within 4 cycles of an entry of its slice being
 freed may still find no credit, so the order between waiting, capacity abort and normal processing is then free. A
-transaction that needs more than 64 entries in one slice, with no other use holding entries there, always ends in a
+transaction that needs more than 48 entries in one slice, with no other use holding entries there, always ends in a
 capacity abort.
 
 Abort while lines are in flight

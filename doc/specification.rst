@@ -36,9 +36,10 @@ Address bits 8:6 select the slice and bit 8 the row: slices 0 to 3 form the sout
 the north row. A line address is bits 45:6 (40 bits) and the table key is bits 45:9 (37 bits), because bits 8:6 are
 implied by the slice.
 
-The sizing parameter ``TABLE_ENTRIES`` (package ``tub_pkg``) is 64. It may be set between 48 and 64 after the first
-synthesis to bring the slice nearest 24,000 cells, giving 384 to 512 lines in flight. The SRAMs stay 64 words deep
-whatever it is. The interface figures that name 64 entries follow this parameter.
+The sizing parameter ``TABLE_ENTRIES`` (package ``tub_pkg``) is 48. The plan allowed 48 to 64, to be set after the
+first synthesis so as to bring the slice nearest 24,000 cells, and 48 was nearest (run 01). The block therefore holds
+384 lines in flight. The SRAMs stay 64 words deep, and the upper 16 words of each slice are unused. The interface
+figures that name 48 entries follow this parameter.
 
 Slice units
 -----------
@@ -67,7 +68,8 @@ Slice units
      - Snoop address register, compare to the hit vector register, response, hold queue and abort request
    * - Commit sequencer
      - ``tub_commit_sequencer``
-     - Per-tag closing, voting and abort state, outcome, DirtyEvict and write-back data
+     - Per-tag closing, voting and abort state, outcome, DirtyEvict and write-back data. At most 16 DirtyEvicts
+       outstanding, matching its 16-deep write-pull queue
    * - Stream hop
      - ``tub_stream_hop``
      - The slice's stream register, passed east
@@ -305,7 +307,7 @@ register the cycle after, from which the data lane is filled.
 Snoop path
 ----------
 
-The snoop path is the block's tightest loop. From the registered address through the 64-entry compare to the
+The snoop path is the block's tightest loop. From the registered address through the 48-entry compare to the
 registered hit vector is one cycle, spread around the two macros. The snoop address register and the hit vector
 register sit near the middle of the slice.
 
