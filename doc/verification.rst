@@ -126,9 +126,8 @@ needed.
 The entry sweeps of snoop_race, which snoop every entry under every tag bit and every entry while it is Evicting, run
 in slice 0 only.
 
-Interface gives no bound on the DirtyEvicts that a slice sends while their write pulls wait. The block sends 16 per
-slice and holds the rest back, so the Evicting sweep snoops its lines in rounds, as their DirtyEvicts reach the host,
-and only the first round meets a full table. In that round the last snooped line gets no new use, because its write
+A slice has at most 16 DirtyEvicts outstanding (Interface, Line states), so the Evicting sweep snoops its lines in
+rounds, as their DirtyEvicts reach the host, and only the first round meets a full table. In that round the last snooped line gets no new use, because its write
 pull frees the entry through which the other uses pass. That entry is checked only by the waiting uses and by its
 ``bogus`` write-back.
 
@@ -172,8 +171,9 @@ netlist is in the map once, at the chain and position that the shift finds.
 Status: the shift runs through all 68 chains of the top with the slices' netlists inside, and through the 8 chains of
 the slice alone, with no wrong bit on the layout netlists of run 16, both before and after a capture: ``scan_en``
 falls with every clock stopped, one ``clk`` pulse captures, ``scan_en`` rises again, and a fresh pattern is compared
-once it has filled each chain. Its bad input (a clock gate's test enable tied low) fails both shifts; there is no
-bad input that fails only the shift after the capture.
+once it has filled each chain. It counts wrong bits and phase errors after the capture apart. Of its two bad inputs,
+a clock gate's test enable tied low in the slice fails both shifts, and the top's test clock counter clocked by
+``tclk`` or ``clk`` fails only the shift after the capture (run 17), since the capture pulse advances the counter.
 
 Four-state reset simulation
 ===========================
@@ -188,11 +188,16 @@ Status: runs on the top RTL; no control output is unknown in 400 cycles after th
 Equivalence
 ===========
 
-CI proves the last netlist of its flow (after global placement) equal to the RTL. Sign-off proves the final netlist
-equal to the synthesized one and to the RTL, with each register's clock, edge and reset.
+CI proves the last netlist of its flow (the stitched slice, after global placement) and the synthesized top equal to
+their RTL. Each proof goes through a copy of the netlist in which every inferred clock gate is turned back into a
+reload multiplexer on its registers. The netlist is proved against the copy register by register, with each clock
+gate taken as the enable of its registers, and the copy against the RTL with the synthesis hints. The direct proof
+ended undecided with the inferred gates. Sign-off proves the final netlist equal to the synthesized one and to the
+RTL, with each register's clock, edge and reset.
 
-Status: sign-off's equiv and rtl checks pass at both levels (run 16). The CI proof of the stitched slice netlist
-ends undecided within its budget, a listed miss.
+Status: both CI proofs pass (run 17), and the proof of the stitched top passes when run by hand. The bad input, one
+inferred clock gate of the slice held open, is answered 'not equivalent'. Sign-off's equiv and rtl checks pass at
+both levels (run 16).
 
 Sign-off
 ========
@@ -215,8 +220,8 @@ Project checks
 ==============
 
 These scripts cover the targets that the sign-off command does not measure. Each one fails on a missing input or an
-unparsed report, and each has been seen to fail once on a bad input before it is trusted. A miss stands in
-``signoff/pending`` with its figure until it is fixed.
+unparsed report, and each has been seen to fail once on a bad input before it is trusted. A miss would stand in
+``signoff/pending`` with its figure until it is fixed. None stands there now.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +233,8 @@ unparsed report, and each has been seen to fail once on a bad input before it is
    * - flat timing
      - Setup and hold over the whole hierarchy from each level's final netlist and parasitics, every mode and corner,
        including every slice boundary path, and the core skew of 100 ps over the registers of both levels
-     - passes (run 16): setup +43.4 ps at SS, hold +9.9 ps at FF, skew 89.1 ps
+     - passes (run 16): setup +43.4 ps at SS, hold +9.9 ps at FF, skew 89.1 ps, of which the SRAM clock pins take
+       29 to 34 ps past the slice registers (run 17)
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
        shift simulation above)
