@@ -288,7 +288,7 @@ check_def = $(if $(wildcard build/$(1)/final.def),build/$(1)/final.def,build/$(1
 
 .PHONY: checks checks-bad scan-shift scan-shift-slice scan-shift-top scan-shift-bad scan-map scan-map-slice \
         scan-map-top scan-map-bad reset-x reset-x-bad slvt-share slvt-share-bad flat-timing flat-timing-bad \
-        idle-power idle-power-bad shift-ir shift-ir-bad
+        idle-power idle-power-bad shift-ir shift-ir-bad equiv-final
 
 # Scan shift through every chain: the slice alone, then the top with all eight slices as netlists
 scan-shift-slice:
@@ -435,5 +435,10 @@ shift-ir-bad:
 	grep -q 'over the share: tub' $(CHECKS)/shift_ir_bad.log || { cat $(CHECKS)/shift_ir_bad.log; exit 1; }; \
 	tail -1 $(CHECKS)/shift_ir_bad.log; echo "shift-ir refused the top fed at one corner, as it must"
 
-checks: scan-shift scan-map reset-x slvt-share flat-timing idle-power shift-ir
-checks-bad: scan-shift-bad scan-map-bad reset-x-bad slvt-share-bad flat-timing-bad idle-power-bad shift-ir-bad
+# The routed netlists of both levels against their RTL, in the two proofs of ci-equiv
+equiv-final: build/tub_slice/final.v build/tub/final.v
+	@EQUIV_WALL=900 $(MAKE) --no-print-directory equiv-tub_slice-layout EQUIV_NETLIST=build/tub_slice/final.v
+	@EQUIV_WALL=900 $(MAKE) --no-print-directory equiv-tub-layout EQUIV_NETLIST=build/tub/final.v
+
+checks: scan-shift scan-map reset-x slvt-share flat-timing idle-power shift-ir equiv-final
+checks-bad: scan-shift-bad scan-map-bad reset-x-bad slvt-share-bad flat-timing-bad idle-power-bad shift-ir-bad equiv-bad

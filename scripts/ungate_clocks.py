@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Netlist copy with the inferred clock gates turned back into register enables."""
 
-# Each gate named clockgate$_N goes, and every register behind it takes the
-# gate's input clock and a multiplexer that reloads its own value while
-# ENA and SE are both low. The gates that the RTL places (u_*_gate.u_icg) stay.
+# Each gate named clockgate$_N goes, with the clock tree buffers behind it,
+# and every register behind it takes the gate's input clock and a multiplexer
+# that reloads its own value while ENA and SE are both low. The gates that the
+# RTL places (u_*_gate.u_icg) stay.
 
 import argparse
 import re
@@ -13,6 +14,7 @@ STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s|[^()])*?)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 INFERRED = re.compile(r"^clockgate\$_\d+$")
+BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_\w+$")
 
 
 def fail(message):
@@ -55,21 +57,32 @@ def main():
                     fail(f"clock gate {name} has no {pin}")
             gates[net_key(pins["GCLK"])] = (name, pins)
 
-    # every load of a gated clock must be a register's clock pin
-    edits = {}
-    loads = {key: 0 for key in gates}
-    for match, cell, name, pins in statements:
+    # Every load of a gated clock, through the buffers of a clock tree, must be a register's clock pin. The buffers
+    # go with their gate.
+    loads_of = {}
+    for index, (match, cell, name, pins) in enumerate(statements):
         for pin, net in pins.items():
-            key = net_key(net)
-            if key not in gates or pin == "GCLK":
-                continue
-            if pin != "CLK" or "D" not in pins or "QN" not in pins:
-                fail(f"gated clock {key} of {gates[key][0]} reaches pin {pin} of {cell} {name}")
-            edits[match.start()] = key
-            loads[key] += 1
-    for key, count in loads.items():
-        if count == 0:
-            fail(f"clock gate {gates[key][0]} clocks no register")
+            if pin not in ("Y", "GCLK", "QN"):
+                loads_of.setdefault(net_key(net), []).append((index, pin))
+    edits = {}
+    buffers = set()
+    for key, (gate, gate_pins) in gates.items():
+        nets = [key]
+        registers = 0
+        while nets:
+            net = nets.pop()
+            for index, pin in loads_of.get(net, []):
+                match, cell, name, pins = statements[index]
+                if BUFFER.match(cell) and pin == "A" and pins.get("Y", "").strip():
+                    buffers.add(match.start())
+                    nets.append(net_key(pins["Y"]))
+                elif pin == "CLK" and "D" in pins and "QN" in pins:
+                    edits[match.start()] = key
+                    registers += 1
+                else:
+                    fail(f"gated clock {net} of {gate} reaches pin {pin} of {cell} {name}")
+        if registers == 0:
+            fail(f"clock gate {gate} clocks no register")
 
     # rewrite: registers on the gate's input clock with a reload multiplexer, gates removed
     pieces = []
@@ -78,7 +91,7 @@ def main():
     position = 0
     for match, cell, name, pins in statements:
         start, end = match.span()
-        if cell.startswith("ICG") and INFERRED.match(name):
+        if (cell.startswith("ICG") and INFERRED.match(name)) or start in buffers:
             pieces.append(text[position:start])
             position = end
             continue
@@ -111,7 +124,8 @@ def main():
               + result[end:])
     with open(arguments.output, "w") as handle:
         handle.write(result)
-    print(f"ungate-clocks: {len(gates)} clock gates removed, {len(edits)} registers given enables")
+    print(f"ungate-clocks: {len(gates)} clock gates and {len(buffers)} clock buffers behind them removed, "
+          f"{len(edits)} registers given enables")
 
 
 if __name__ == "__main__":
