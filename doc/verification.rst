@@ -195,9 +195,12 @@ gate taken as the enable of its registers, and the copy against the RTL with the
 ended undecided with the inferred gates. Sign-off proves the final netlist equal to the synthesized one and to the
 RTL, with each register's clock, edge and reset.
 
-Status: both CI proofs pass (run 17), and the proof of the stitched top passes when run by hand. The bad input, one
-inferred clock gate of the slice held open, is answered 'not equivalent'. Sign-off's equiv and rtl checks pass at
-both levels (run 16).
+``make equiv-final`` runs the same two proofs on the routed netlists of both levels. There the copy also drops the
+clock tree buffers behind each inferred gate.
+
+Status: both CI proofs pass (run 17), and so do the proofs of the stitched top and of the routed netlists of both
+levels, run by hand. The bad input, one inferred clock gate of the slice held open, is answered 'not equivalent'.
+Sign-off's equiv and rtl checks pass at both levels (run 17).
 
 Sign-off
 ========

@@ -40,9 +40,9 @@ Together they prove the netlist equal to the RTL under the same assumptions as t
 enables, glitches left to the crossing check). The copy needs no trust of its own, since the first proof covers it.
 ``make ci-equiv`` runs both levels and the bad input in 70 s. The bad input holds the first inferred clock gate of
 the slice open (``ENA`` tied high), and the second proof answers ``NOT-EQUIVALENT (exit 1)`` on it. The stitched
-netlist of the top, run by hand with ``make equiv-tub-layout``, is also proved. The routed netlists are not run this
-way, since their gated clocks pass through the clock tree, which the copy does not follow. Sign-off's own equiv and
-rtl checks prove those.
+netlist of the top is also proved, run by hand. On the routed netlists the copy also drops the clock tree buffers
+behind each inferred gate (964 in the slice, 170 at the top), and ``make equiv-final`` proves both levels in 15 and
+7 s. Sign-off's own equiv and rtl checks prove them as well.
 
 Scan shift after a capture
 ==========================
