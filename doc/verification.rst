@@ -98,11 +98,10 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
 The same runs are repeated on the synthesized and the final netlists by sign-off, and they must catch the mutants
 that sign-off plants in the RTL.
 
-Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels. They passed
-on the final netlists of both levels (sign-off's gatesim, run 16) before the Evicting sweep of snoop_race was added,
-and gatesim has not been repeated since. In the sign-off draws on the RTL of run 16 the bench catches 28 of 30 mutants
-over all modules and 19 of 20 in control logic at the top, and 29 of 30 and 17 of 20 in the slice, against 26 and 14
-needed.
+Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels, and on the
+final netlists of both levels (sign-off's gatesim, run 17). In the sign-off draws on the frozen RTL the bench catches
+28 of 30 mutants over all modules and 19 of 20 in control logic at the top, and 29 of 30 and 17 of 20 in the slice,
+against 26 and 14 needed (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +215,7 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: both levels pass a whole run on the RTL of run 16 (SIGNOFF PASS). CI runs the lock, design, bench, mutant and
+Status: both levels pass a whole run on the frozen RTL with the final bench (SIGNOFF PASS, run 17). CI runs the lock, design, bench, mutant and
 coverage checks and the early checks of both levels.
 
 Project checks

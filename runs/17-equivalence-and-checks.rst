@@ -4,7 +4,38 @@ Run 17: equivalence through the ungated copy, and checks
 
 Run 17 changes no RTL and no layout. It closes the proof of the stitched slice against the RTL, gives the scan
 shift simulation a bad input that only the shift after a capture can see, traces the core skew of run 16, and adds
-a bench test for the last slice mutant that the bench could not see.
+a bench test for the last slice mutant that the bench could not see. Both levels then passed a whole sign-off run on
+the layouts of run 16 with the final bench.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 12 44
+
+   * - Level
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Bench, mutants and coverage
+   * - tub_slice
+     - SIGNOFF PASS, 27 checks, 39 minutes at 6 jobs
+     - +7.9
+     - +9.7
+     - gatesim 24 of 24; mutants 29 of 30 and 17 of 20; lines 99.6%, branches 99.6%
+   * - tub
+     - SIGNOFF PASS, 29 checks, 59 minutes at 8 jobs
+     - +41.4
+     - +9.2
+     - gatesim 24 of 24; mutants 28 of 30 and 19 of 20; lines 99.6%, branches 97.7%
+
+.. code-block:: text
+
+   SIGNOFF PASS tub_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tub: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of the record file (``runs/signoff.csv``) came out as in run 16, so the file is unchanged.
 
 Equivalence of the stitched slice
 =================================

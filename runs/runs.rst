@@ -170,3 +170,23 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 4,635 and eight slices
+   * - 17
+     - 2026-12-24
+     - tub_slice
+     - final bench, layout of run 16; whole sign-off (PASS)
+     - +7.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,324
+   * - 17
+     - 2026-12-24
+     - tub
+     - final bench, layout of run 16; whole sign-off (PASS)
+     - +41.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,635 and eight slices
