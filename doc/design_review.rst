@@ -153,7 +153,8 @@ are the two protocol models.
      - The counter is cleared while ``test_mode`` is low, so the first edge pulses group 0. The port ``tclk_phase``
        shows the next group at all times.
      - Shift simulation on the final netlist, from function mode and again after a capture, with ``tclk_phase``
-       checked at every edge (run 16).
+       checked at every edge (run 16). Its bad input, the counter clocked by ``clk`` as well, fails only after the
+       capture (run 17).
    * - 21
      - A change of ``test_mode`` or ``scan_en`` while ``pclk`` runs switches the APB flops' clock mux with a live
        input and can put a false edge on them.
