@@ -163,3 +163,10 @@ from the leaf buffer's source net, whose wire out to the macro adds the delay. T
 column of slices to the east one. The figure is within the 100 ps limit, so the layout is left as it is. Placing
 the copy halfway between the leaf buffer and the macro would shorten that wire. It was not tried, since it needs a
 new slice layout and sign-off.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit ``80fd046``, with an empty ``HOME``, passed in 16 minutes 44 seconds. Its
+equivalence step proved the stitched slice and the synthesized top and refused the bad input, and its mutant draw on
+the top caught 28 of 30 and 19 of 20, as in the sign-off run.
