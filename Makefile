@@ -18,7 +18,7 @@ LEVELS := tub_slice tub
 FLOW_COMMON := flow/load.tcl flow/pins.tcl
 
 .PHONY: all synth floorplan place views slice-floorplan slice-place slice-views top-floorplan top-place \
-        slice-cts slice-route slice-gds slice-eco top-cts top-route top-gds top-eco layout images bump-table \
+        slice-cts slice-route slice-gds slice-leakage top-cts top-route top-gds top-eco top-leakage layout images bump-table \
         signoff signoff-tub_slice signoff-tub \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-constraints-bad \
         ci ci-flow ci-equiv equiv-bad ci-early ci-signoff ci-coverage FORCE
@@ -39,6 +39,8 @@ script_6_detail_place := flow/detail_place.tcl
 script_7_clock_tree := flow/clock_tree.tcl
 script_8_route := flow/route.tcl
 script_9_eco := flow/eco.tcl
+script_9_leakage := flow/leakage.tcl
+script_10_leakage := flow/leakage.tcl
 stage_script = $(or $(script_$(2)_$(1)),$(script_$(2)))
 
 SLICE_VIEWS := build/tub_slice/views
@@ -89,14 +91,14 @@ $(call stage_rules,$(1),5_scan_stitch,6_detail_place)
 $(call stage_rules,$(1),6_detail_place,7_clock_tree)
 $(call stage_rules,$(1),7_clock_tree,8_route)
 $(call stage_rules,$(1),8_route,9_eco)
+$(call stage_rules,$(1),$(leakage_from_$(1)),$(final_stage_$(1)))
 
 build/$(1)/%.png: build/$(1)/%.odb
 	@env $(call pnr_env,$(1)) IMAGE_DEF=build/$(1)/$$*.def IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(image_resolution_$(1)) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$(1)/$$*.image.log 2>&1 \
 	  || { tail -20 build/$(1)/$$*.image.log; exit 1; }
 
-# The last stage of the level writes the final files: the route, or the ECO
-# after it where the level needs one.
+# The last stage of the level writes the final files.
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/$(final_stage_$(1)).odb ;
 
 build/$(1)/final.gds: build/$(1)/final.def flow/merge_gds.py $(gds_files_$(1))
@@ -117,9 +119,12 @@ signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
 endef
 
 # The slice closes at the route; the top takes its last setup repairs on the
-# extracted wires of the routed database.
-final_stage_tub_slice := 8_route
-final_stage_tub := 9_eco
+# extracted wires of the routed database. Both end with leakage recovery,
+# which writes the final files.
+leakage_from_tub_slice := 8_route
+leakage_from_tub := 9_eco
+final_stage_tub_slice := 9_leakage
+final_stage_tub := 10_leakage
 
 # GDS: the kit's layer map, each cell's own layout, and the routed slice in the top
 KLAYOUT ?= klayout
@@ -169,7 +174,7 @@ $(SLICE_VIEW_FILES) &: build/tub_slice/final.odb build/tub_slice/final.spef flow
 slice-cts: build/tub_slice/7_clock_tree.odb
 slice-route: build/tub_slice/8_route.odb
 slice-gds: build/tub_slice/final.gds build/tub_slice/final.png
-slice-eco: build/tub_slice/9_eco.odb
+slice-leakage: build/tub_slice/9_leakage.odb
 
 # Top
 top-floorplan: build/tub/2_power_grid.odb build/tub/2_power_grid.png
@@ -179,6 +184,7 @@ top-cts: build/tub/7_clock_tree.odb
 top-route: build/tub/8_route.odb
 top-gds: build/tub/final.gds build/tub/final.png
 top-eco: build/tub/9_eco.odb
+top-leakage: build/tub/10_leakage.odb
 
 layout: slice-gds top-gds
 

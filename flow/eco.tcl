@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_checkpoint 8_route $route_corners
-read_spef $build_dir/final.spef
+read_spef $build_dir/8_route.spef
 set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 report_corner_timing 9_eco_before $route_corners w
@@ -12,8 +12,9 @@ report_corner_timing 9_eco_before $route_corners w
 set block [ord::get_db_block]
 
 # Each round repairs on the extracted wires of the last route. A round that
-# leaves setup under the margin at the slow corner is followed by another, up
-# to the settings' number of rounds.
+# leaves setup under the margin at the slow corner, or a slew, capacitance or
+# fanout violation, is followed by another, up to the settings' number of
+# rounds, since the new route can lengthen wires that the repair had mended.
 set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
 for {set eco_round 1} {1} {incr eco_round} {
@@ -74,19 +75,19 @@ for {set eco_round 1} {1} {incr eco_round} {
   check_placement -verbose
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/final.spef
-  read_spef $build_dir/final.spef
+  write_spef $build_dir/9_eco.spef
+  read_spef $build_dir/9_eco.spef
   set worst [worst_slack -max -corner slow]
-  puts [format "ECO round %d: worst setup slack at the slow corner %.1f ps" $eco_round $worst]
-  if {$worst >= $eco_margin || $eco_round >= $rounds} {
+  with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set violators [regexp -all {VIOLATED} $electrical]
+  puts [format "ECO round %d: worst setup slack at the slow corner %.1f ps, %d slew, capacitance or fanout violators" \
+    $eco_round $worst $violators]
+  if {($worst >= $eco_margin && $violators == 0) || $eco_round >= $rounds} {
     break
   }
 }
 
 write_checkpoint_files 9_eco
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/final.v
 
 report_stage 9_eco
 report_corner_timing 9_eco $route_corners

@@ -61,12 +61,9 @@ global_connect
 check_placement -verbose
 
 write_checkpoint_files 8_route
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/8_route.spef
+read_spef $build_dir/8_route.spef
 report_stage 8_route
 report_corner_timing 8_route $route_corners

@@ -62,11 +62,11 @@ set clock_max_skew 40
 set late_clock_masters {}
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 10
-# The routed top's last repairs aim higher, in up to three rounds: sign-off read
+# The routed top's last repairs aim higher, in up to five rounds: sign-off read
 # the host register's paths to the west slices 9 to 21 ps worse than the flow's
 # own extraction (runs 13 and 14).
 set eco_setup_margin 35
-set eco_rounds 3
+set eco_rounds 5
 set hold_margin 10
 
 # Routing
@@ -76,3 +76,10 @@ set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set route_time_limit 2400
 set route_rounds 3
+
+# Leakage recovery after the ECO. Cells keep 30 ps of setup slack, since
+# sign-off reads some paths across the die up to 21 ps worse than the flow.
+set leakage_from 9_eco
+set leakage_stage 10_leakage
+set leakage_setup_margin 30
+set leakage_max_slew 200

@@ -71,3 +71,9 @@ set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.2 M6 0.25}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set route_time_limit 2400
 set route_rounds 3
+
+# Leakage recovery on the routed slice, down to the repair margin
+set leakage_from 8_route
+set leakage_stage 9_leakage
+set leakage_setup_margin 10
+set leakage_max_slew 200
