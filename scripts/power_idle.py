@@ -430,8 +430,8 @@ def main():
     parser.add_argument("--slice-spef", required=True)
     parser.add_argument("--design", default="designs/tub.json")
     parser.add_argument("--sdc", default="constraints/tub_func.sdc")
-    parser.add_argument("--corner", default="TT", help="the corner that the limit is judged at")
-    parser.add_argument("--also", default="SS", help="a corner reported beside it, or none")
+    parser.add_argument("--corner", default="SS", help="the corner of the targets, where the limit is judged")
+    parser.add_argument("--also", default="TT", help="a second corner, judged too, or none")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit", type=float, default=15.0, help="idle over full load, percent")
@@ -567,8 +567,9 @@ def main():
     if len(corners) > 1:
         summary += f", {ratios[corners[1]]:.1f}% at {corners[1]}"
     problems = []
-    if ratio > arguments.limit:
-        problems.append("over the limit")
+    for corner in corners:
+        if ratios[corner] > arguments.limit:
+            problems.append(f"over the limit at {corner}")
     if annotated["slice"] < 95.0:
         problems.append(f"only {annotated['slice']:.1f}% of the slices' driving pins annotated")
     if annotated["top"] < 90.0:
