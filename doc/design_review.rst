@@ -106,8 +106,9 @@ are the two protocol models.
      - At SS, 100 C an SLVT cell leaks about 40 times an RVT cell. At the 35% cap that is several milliwatts, all of it
        at idle.
      - minor
-     - The idle limit includes leakage. Synthesis starts from RVT and uses SLVT only where a path needs it.
-     - Idle power check (bench runs idle and workload). SLVT share check.
+     - The idle limit includes leakage and is judged at SS. Synthesis starts from RVT and uses SLVT only where a path
+       needs it, and the last layout stage moves cells with slack to spare to higher thresholds.
+     - Idle power check (bench runs idle and workload, SS and TT). SLVT share check.
    * - 14
      - The slice area estimate is low. About 5,400 flops give about 3,640 um2 of cells, so the slice needs about
        12,500 um2 at 54%.

@@ -822,7 +822,7 @@ Budgets
      - each level
    * - Idle power
      - at most 15% of full load
-     - standard cells, leakage included
+     - standard cells, leakage included, at SS and at TT
    * - SRAM power
      - 4 mW accessed every cycle, 0.3 mW idle
      - per macro
@@ -885,6 +885,18 @@ The idle workload has no open transaction and one snoop every eight cycles. Its 
 below 15% of that of the full-load workload (the testbench's sustained fill and drain), leakage included. The root
 gates stop the control, table, hop and data branches while the slice is idle, and the snoop gate runs the snoop path
 only while a snoop is in flight, so idle power is mostly the snoop path, the clock trunks to the gates, the SRAMs'
-clock branch and leakage. At SS, 100 C an SLVT cell leaks about 40 times an RVT cell, and at the 35% cap that
-is several milliwatts at idle, so synthesis starts from RVT and SLVT is used only on paths that fail without it.
+clock branch and leakage. The limit is judged at SS, 100 C, the corner of the other targets, where leakage is about
+half of the idle power, and at TT as well. At SS an SLVT cell leaks about 7 times an LVT cell and 40 times an RVT
+cell, and at the 35% cap that is several milliwatts at idle, so synthesis starts from RVT and SLVT is used only on
+paths that fail without it.
+
+Synthesis and repair still leave LVT and SLVT cells on paths that no longer need them, because later repairs and
+the final wires change which paths are critical. The last stage of each level therefore moves every cell with
+setup slack to spare to the next higher threshold voltage (SLVT to LVT, then LVT to RVT) on the routed database. The
+cells of the three flavours share their footprint and pins, so no wire moves. A swap stands only if the cell keeps
+the level's setup margin at the slow corner (10 ps in the slice, 30 ps at the top, where sign-off reads some paths
+across the die up to 21 ps worse than the flow), keeps its hold margin at the fast corner and keeps its output slew
+under 200 ps. The clock tree, the clock gates, the clock mux and the drivers of output ports keep their cells. The
+slice is swapped before its timing views are written, so the top is laid out against the slice as it is signed
+off.
 

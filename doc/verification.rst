@@ -235,8 +235,8 @@ unparsed report, and each has been seen to fail once on a bad input before it is
    * - flat timing
      - Setup and hold over the whole hierarchy from each level's final netlist and parasitics, every mode and corner,
        including every slice boundary path, and the core skew of 100 ps over the registers of both levels
-     - passes (run 16): setup +43.4 ps at SS, hold +9.9 ps at FF, skew 89.1 ps, of which the SRAM clock pins take
-       29 to 34 ps past the slice registers (run 17)
+     - passes (run 18): setup +10.7 ps at SS, hold +10.3 ps at FF, skew 79.9 ps; in run 16 the SRAM clock pins
+       took 29 to 34 ps of its 89.1 ps past the slice registers (run 17)
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
        shift simulation above)
@@ -244,13 +244,14 @@ unparsed report, and each has been seen to fail once on a bad input before it is
    * - shift IR drop
      - Static IR drop in shift mode, from the activity of random data in every chain at 1.25 times its peak, against
        each level's share in Specification, Budgets
-     - passes (run 16): slice 0.096%, top 1.068% at 1.25 times
+     - passes (run 18): slice 0.098%, top 1.132% at 1.25 times
    * - idle power
-     - Standard-cell power of the run idle over that of the run workload, leakage included, at most 15%
-     - passes (run 16): 10.9% at TT
+     - Standard-cell power of the run idle over that of the run workload, leakage included, at most 15% at SS and
+       at TT
+     - passes (run 18): 14.9% at SS, 11.0% at TT
    * - SLVT share
      - SLVT cells over all cells of each level, at most 35%
-     - passes (run 16): slice 4.4%, top 7.6%
+     - passes (run 18): slice 1.3%, top 0.5%
    * - floorplan
      - Slice utilization (54%), channel and margin widths (at most 12 um), strip widths, keep-outs, pin sides, macro
        orientation, chains within their partition and group, routing layers (slice to M6, top to M7)

@@ -190,3 +190,23 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 4,635 and eight slices
+   * - 18
+     - 2026-12-24
+     - tub_slice
+     - leakage recovery after the route; whole sign-off (PASS)
+     - +11.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 9,324
+   * - 18
+     - 2026-12-24
+     - tub
+     - leakage recovery after the ECO; whole sign-off (PASS)
+     - +16.4
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 4,654 and eight slices
