@@ -128,3 +128,5 @@ the slice's own tree (the trunks to the root gates and the SRAMs' clock branch).
 and 0.22 mW in each slice. The clock tree's LVT buffers keep their cells, since the root gates' enables come from
 the ports and every picosecond of tree below a gate is lost on those paths. More margin would need RTL gating of
 the branches that still run at idle, which was not tried.
+
+CI on a clean clone of ``0849bea`` with an empty ``HOME`` (``.ci/run``) passed in 18 minutes 25 seconds.
