@@ -42,10 +42,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
-# Power for the IR drop: the workload's steady window, in which every slice fills and commits under snoops
+# Power for the IR drop: the workload's steady window, in which every slice fills and commits under snoops, at
+# SS, the corner of the targets. Each slice draws its own run's power, in which the SRAMs stand at 4 mW each.
 [power]
 from_ns = "steady_begin_ns"
 to_ns = "steady_end_ns"
+corner = "SS"
 
 # Hardened slice, placed eight times
 [[macro]]

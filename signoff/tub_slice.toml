@@ -37,6 +37,14 @@ output_ns = [0.0, 6.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Power for the IR drop: the workload at SS, the corner of the targets, where a given
+# activity draws the most current. The SRAM's Liberty model charges 2.42 mW for a clock
+# every cycle (2.69 pJ a cycle and 0.13 mW of leakage); 1.6 mW more brings each SRAM to
+# the specification's 4 mW for an access every cycle.
+[power]
+corner = "SS"
+macro_mw.fakeram7_64x256 = 1.6
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256_model.sv"]
