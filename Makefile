@@ -10,6 +10,7 @@ OPENROAD ?= openroad -no_splash -exit
 include tools/pnr.mk
 include tools/tools.mk
 -include model/model.mk
+-include handoff.mk
 
 SYNTH_NETLIST_tub_slice ?= build/tub_slice/synth.v
 SYNTH_NETLIST_tub ?= build/tub/synth.v
@@ -108,14 +109,12 @@ build/$(1)/final.gds: build/$(1)/final.def flow/merge_gds.py $(gds_files_$(1))
 	  -r flow/merge_gds.py > build/$(1)/final.gds.log 2>&1 || { tail -20 build/$(1)/final.gds.log; exit 1; }
 	@tail -1 build/$(1)/final.gds.log
 
-doc/images/$(1).png: build/$(1)/final.odb
+doc/images/$(1).png: build/$(1)/final.odb $$(doc_image_inputs_$(1))
 	@mkdir -p $$(@D)
-	@env $(call pnr_env,$(1)) IMAGE_DEF=build/$(1)/final.def IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(doc_image_resolution_$(1)) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$(1)/doc_image.log 2>&1 \
-	  || { tail -20 build/$(1)/doc_image.log; exit 1; }
+	@$$(doc_image_$(1)) > build/$(1)/doc_image.log 2>&1 || { tail -20 build/$(1)/doc_image.log; exit 1; }
 
 signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
-	flock build/.signoff.lock signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record
+	flock build/.signoff.lock signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 endef
 
 # The slice closes at the route; the top takes its last setup repairs on the
@@ -144,7 +143,18 @@ image_resolution_tub := 0.2
 doc_image_resolution_tub_slice := 0.36
 doc_image_resolution_tub := 1.0
 
+# README pictures: the slice as the router's database shows it, the top by
+# cell class, with each slice's SRAMs from the slice's DEF and no supply straps
+doc_image_tub_slice = env $(call pnr_env,tub_slice) IMAGE_DEF=build/tub_slice/final.def IMAGE_FILE=doc/images/tub_slice.png \
+  IMAGE_RESOLUTION=$(doc_image_resolution_tub_slice) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+doc_image_inputs_tub := build/tub_slice/final.def flow/picture.py scripts/cell_census.py
+doc_image_tub = python3 flow/picture.py --level tub --def build/tub/final.def --synth $(SYNTH_NETLIST_tub) \
+  --lef $(gds_lefs_tub) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --block tub_slice=build/tub_slice/final.def \
+  --width 1200 --output doc/images/tub.png
+
 SIGNOFF_JOBS := 4
+# A release run: SIGNOFF_FLAGS=--release, which checks the figures against runs/signoff.csv instead of writing them
+SIGNOFF_FLAGS := --record
 
 define stage_rules
 build/$(1)/$(3).stamp: build/$(1)/$(2).odb $(inputs_$(1)) FORCE
@@ -193,10 +203,18 @@ bump-table: build/tub/final.def
 	python3 flow/bumps.py build/tub/final.def > signoff/tub_bumps.toml
 images: doc/images/tub_slice.png doc/images/tub.png
 
-# Sign-off of both levels from synthesis on, the slice first, one run at a time
+# Sign-off of both levels from synthesis on: both layouts, then the whole sign-off run of each level, slice first and
+# one at a time, while the own checks run beside them on the same layouts. Every part runs, and the target fails if
+# any of them failed.
 signoff:
-	$(MAKE) --no-print-directory signoff-tub_slice
-	$(MAKE) --no-print-directory signoff-tub
+	@$(MAKE) --no-print-directory build/tub_slice/final.gds build/tub/final.gds
+	@mkdir -p $(CHECKS); status=0; \
+	$(MAKE) --no-print-directory -k checks > $(CHECKS)/signoff_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-tub_slice || status=1; \
+	$(MAKE) --no-print-directory signoff-tub || status=1; \
+	wait $$checks || status=1; \
+	grep -E '^[a-z-]+ (PASS|FAIL)|^make.*Error' $(CHECKS)/signoff_checks.log; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; exit $$status
 
 floorplan: slice-floorplan top-floorplan
 place: slice-place top-place
@@ -294,7 +312,7 @@ check_def = $(if $(wildcard build/$(1)/final.def),build/$(1)/final.def,build/$(1
 
 .PHONY: checks checks-bad scan-shift scan-shift-slice scan-shift-top scan-shift-bad scan-map scan-map-slice \
         scan-map-top scan-map-bad reset-x reset-x-bad slvt-share slvt-share-bad flat-timing flat-timing-bad \
-        idle-power idle-power-bad shift-ir shift-ir-bad equiv-final
+        idle-power idle-power-bad function-ir function-ir-bad shift-ir shift-ir-bad equiv-final
 
 # Scan shift through every chain: the slice alone, then the top with all eight slices as netlists
 scan-shift-slice:
@@ -327,27 +345,37 @@ scan-shift-bad:
 	grep '^case\|^scan-shift' $(CHECKS)/scan_shift_bad_top.log; \
 	echo "scan-shift refused the counter that counts the capture, after the capture only, as it must"
 
-# Scan map, a hand-off file of each level
+# Scan map, a hand-off file of each level, checked against both levels' netlists, DEFs and stitch records
+scan_map_slice_inputs = --def $(call check_def,tub_slice) --netlist $(call check_netlist,tub_slice) \
+  --stitch-log build/tub_slice/5_scan_stitch.log
+scan_map_top_inputs = --def $(call check_def,tub) --netlist $(call check_netlist,tub) \
+  --stitch-log build/tub/5_scan_stitch.log --slice-def $(call check_def,tub_slice) \
+  --slice-netlist $(call check_netlist,tub_slice) --slice-stitch-log build/tub_slice/5_scan_stitch.log
+
 scan-map-slice:
-	@python3 scripts/scan_map.py --level tub_slice --def $(call check_def,tub_slice) \
-	  --netlist $(call check_netlist,tub_slice) --output build/tub_slice/scan_map.csv
+	@python3 scripts/scan_map.py --level tub_slice $(scan_map_slice_inputs) --output build/tub_slice/scan_map.csv
 
 scan-map-top:
-	@python3 scripts/scan_map.py --level tub --def $(call check_def,tub) --netlist $(call check_netlist,tub) \
-	  --slice-def $(call check_def,tub_slice) --slice-netlist $(call check_netlist,tub_slice) \
-	  --output build/tub/scan_map.csv
+	@python3 scripts/scan_map.py --level tub $(scan_map_top_inputs) --output build/tub/scan_map.csv
 
 scan-map: scan-map-slice scan-map-top
 
+# Each case must fail with its own problem: two neighbours swapped in the slice DEF, slice 5 placed unmirrored in
+# the top DEF, and two of slice 2's scan_in bits crossed in the top netlist
 scan-map-bad:
-	@mkdir -p $(CHECKS)
-	@if python3 scripts/scan_map.py --level tub_slice --def $(call check_def,tub_slice) \
-	    --netlist $(call check_netlist,tub_slice) --case tests/cases/scan_map/swapped_neighbours.txt \
-	    --output $(CHECKS)/scan_map_bad.csv > $(CHECKS)/scan_map_bad.log 2>&1; then \
-	  cat $(CHECKS)/scan_map_bad.log; echo "scan-map passed a DEF whose chain differs from the netlist"; exit 1; \
-	fi; \
-	grep -q 'order differs' $(CHECKS)/scan_map_bad.log || { cat $(CHECKS)/scan_map_bad.log; exit 1; }; \
-	cat $(CHECKS)/scan_map_bad.log; echo "scan-map refused the reordered chain, as it must"
+	@mkdir -p build/scan_map_work
+	@for case in tub_slice:swapped_neighbours:'order differs from the netlist' \
+	    tub:slice_orientation:'do not meet their top wires' tub:crossed_slice_chains:'runs through u_slice2 chain'; do \
+	  level=$${case%%:*}; rest=$${case#*:}; name=$${rest%%:*}; problem=$${rest#*:}; \
+	  if [ $$level = tub ]; then inputs="$(scan_map_top_inputs)"; else inputs="$(scan_map_slice_inputs)"; fi; \
+	  log=build/scan_map_work/bad_$$name.log; \
+	  if python3 scripts/scan_map.py --level $$level $$inputs --case tests/cases/scan_map/$$name.txt \
+	      --output build/scan_map_work/bad_$$name.csv > $$log 2>&1; then \
+	    cat $$log; echo "scan-map passed the case $$name"; exit 1; \
+	  fi; \
+	  grep -q "$$problem" $$log || { cat $$log; echo "scan-map failed the case $$name for another reason"; exit 1; }; \
+	  cat $$log; echo "scan-map refused the case $$name, as it must"; \
+	done
 
 # Four-state reset of the top RTL
 reset-x:
@@ -371,6 +399,25 @@ slvt-share-bad:
 	@if python3 scripts/slvt_share.py --level tub_slice --input tests/cases/slvt_share/tub_slice.v; then \
 	  echo "slvt-share passed 40% SLVT"; exit 1; \
 	fi; echo "slvt-share refused 40% SLVT, as it must"
+
+# Placed cells of each level by class, from the final DEF, the synthesized
+# netlist and each stage's report and DEF
+.PHONY: cell-census cell-census-bad
+
+cell-census:
+	@python3 scripts/cell_census.py --level tub_slice --def build/tub_slice/final.def --synth $(SYNTH_NETLIST_tub_slice) \
+	  --lef $(gds_lefs_tub_slice) --stages build/tub_slice --check
+	@python3 scripts/cell_census.py --level tub --def build/tub/final.def --synth $(SYNTH_NETLIST_tub) \
+	  --lef $(gds_lefs_tub) --stages build/tub --check
+
+cell-census-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/cell_census.py --level tub_slice --def tests/cases/cell_census/spare_cell.def \
+	    --synth tests/cases/cell_census/tub_slice.v --lef $(CELL_LEFS) --check > $(CHECKS)/cell_census_bad.log 2>&1; then \
+	  cat $(CHECKS)/cell_census_bad.log; echo "cell-census passed a spare cell of no class"; exit 1; \
+	fi; \
+	grep -q '^of no class: spare_buffer_0 ' $(CHECKS)/cell_census_bad.log || { cat $(CHECKS)/cell_census_bad.log; exit 1; }; \
+	tail -1 $(CHECKS)/cell_census_bad.log; echo "cell-census refused the spare cell, as it must"
 
 define placement_estimate
 { mkdir -p $(CHECKS)/flat_timing/estimate; \
@@ -435,16 +482,37 @@ shift-ir-bad:
 	@mkdir -p $(CHECKS)
 	@power=$$(awk '$$1 == "total_power_w" {print $$2}' $(CHECKS)/shift_ir/tub_slice/results.txt 2>/dev/null); \
 	if python3 scripts/shift_ir.py $(shift_ir_inputs) --levels tub --slice-power-w "$${power:-missing}" \
+	    --reuse $(CHECKS)/function_ir \
 	    --case tests/cases/shift_ir/corner_bumps.txt --work $(CHECKS)/shift_ir_bad > $(CHECKS)/shift_ir_bad.log 2>&1; then \
 	  cat $(CHECKS)/shift_ir_bad.log; echo "shift-ir passed a top fed at one corner"; exit 1; \
 	fi; \
 	grep -q 'over the share: tub' $(CHECKS)/shift_ir_bad.log || { cat $(CHECKS)/shift_ir_bad.log; exit 1; }; \
 	tail -1 $(CHECKS)/shift_ir_bad.log; echo "shift-ir refused the top fed at one corner, as it must"
 
+# Static IR drop in function at the workload's activity from the last idle-power run, the SRAMs at 4 mW each
+function_ir_inputs = --top-netlist build/tub/final.v --slice-netlist build/tub_slice/final.v $(shift_ir_inputs) \
+  --activity $(CHECKS)/idle_power/workload_activity.tcl
+
+function-ir:
+	@python3 scripts/function_ir.py $(function_ir_inputs) --work $(CHECKS)/function_ir
+
+# The top alone, fed at one bump a rail, with the slice power of the last function-ir run
+function-ir-bad:
+	@mkdir -p $(CHECKS)
+	@power=$$(awk '$$1 == "slice_power_w" {print $$2}' $(CHECKS)/function_ir/summary.txt 2>/dev/null); \
+	if python3 scripts/function_ir.py $(function_ir_inputs) --levels tub --slice-power-w "$${power:-missing}" \
+	    --reuse $(CHECKS)/function_ir \
+	    --case tests/cases/shift_ir/corner_bumps.txt --work $(CHECKS)/function_ir_bad > $(CHECKS)/function_ir_bad.log 2>&1; then \
+	  cat $(CHECKS)/function_ir_bad.log; echo "function-ir passed a top fed at one corner"; exit 1; \
+	fi; \
+	grep -q 'over the share: tub' $(CHECKS)/function_ir_bad.log || { cat $(CHECKS)/function_ir_bad.log; exit 1; }; \
+	tail -1 $(CHECKS)/function_ir_bad.log; echo "function-ir refused the top fed at one corner, as it must"
+
 # The routed netlists of both levels against their RTL, in the two proofs of ci-equiv
 equiv-final: build/tub_slice/final.v build/tub/final.v
 	@EQUIV_WALL=900 $(MAKE) --no-print-directory equiv-tub_slice-layout EQUIV_NETLIST=build/tub_slice/final.v
 	@EQUIV_WALL=900 $(MAKE) --no-print-directory equiv-tub-layout EQUIV_NETLIST=build/tub/final.v
 
-checks: scan-shift scan-map reset-x slvt-share flat-timing idle-power shift-ir equiv-final
-checks-bad: scan-shift-bad scan-map-bad reset-x-bad slvt-share-bad flat-timing-bad idle-power-bad shift-ir-bad equiv-bad
+checks: scan-shift scan-map reset-x slvt-share flat-timing idle-power function-ir shift-ir equiv-final
+checks-bad: scan-shift-bad scan-map-bad reset-x-bad slvt-share-bad flat-timing-bad idle-power-bad function-ir-bad shift-ir-bad \
+  equiv-bad

@@ -198,3 +198,111 @@ The scan map from the final netlist replaces these figures.
 
 The reset synchronizers, the reset register at each slice input and the test clock generator are outside the chains.
 In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly.
+
+Scan map
+========
+
+The scan map gives every scan cell of the block one row: its chain, its position, its polarity, its clocks and its
+placed location. ``make scan-map-top`` writes the block's map to ``build/tub/scan_map.csv``, with a row for each of the
+4,500 top cells and the 7,522 cells of each of the eight slices (64,676 rows). ``make scan-map-slice`` writes the map
+of the slice alone, in the slice's own coordinates, to ``build/tub_slice/scan_map.csv``. Both are read from the final
+netlists and DEFs, and ``make scan-map`` builds and checks both in about 35 seconds.
+
+Each file is CSV. It begins with comment lines (``#``) that name the generator, the netlists and DEFs read and the
+columns, followed by one header row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Column
+     - Meaning
+   * - ``chain``
+     - Chain from ``scan_in[chain]`` to ``scan_out[chain]``, 0 to 67 (0 to 7 in the slice's map)
+   * - ``position``
+     - Cells between ``scan_in`` and this cell, 0 for the first cell after ``scan_in``
+   * - ``instance``
+     - Instance name as the final netlist gives it, without the escape backslash, and with ``u_slice0/`` to
+       ``u_slice7/`` before the name of a slice cell
+   * - ``cell``
+     - Library cell
+   * - ``clock``
+     - Clock port in function mode (``clk`` or ``pclk``)
+   * - ``shift_clock``
+     - Test clock group in shift (``tclk_g0`` to ``tclk_g3``, or ``scan_clk`` in the slice's map)
+   * - ``x_um``, ``y_um``
+     - Centre of the cell's placed outline, in um in the DEF coordinates of the map's level
+   * - ``scan_out_inversion``
+     - 1 where ``scan_out`` shows the complement of the value that the cell captured
+   * - ``scan_in_inversion``
+     - 1 where the cell captures the complement of the bit applied at ``scan_in``
+
+An example row of the block's map, a table flop of slice 5:
+
+.. code-block:: text
+
+   43,61,u_slice5/u_table.state_q[3][0]$_SDFFE_PP0P_,SDFHx1_ASAP7_75t_R,clk,tclk_g3,216.981,190.935,0,1
+
+This cell is at position 61 of chain 43, which is chain 3 of slice 5, and it shifts on ``tclk_g3``. It captures the
+complement of the bit applied at ``scan_in[43]``, and its captured value reaches ``scan_out[43]`` unchanged.
+
+In the final netlists 48 slice chains hold 940 cells and 16 hold 941, and the four top chains hold 1,125 cells each, so
+a full load takes 1,125 pulses of every group. After a load of ``N`` pulses, the cell at position ``p`` holds the
+bit applied before pulse ``N - p``, inverted where ``scan_in_inversion`` is 1. After a capture, the value of the cell
+at position ``p`` of a chain of ``n`` cells appears at ``scan_out`` after ``n - 1 - p`` pulses, inverted where
+``scan_out_inversion`` is 1.
+
+Polarity
+--------
+
+The value of a scan cell is the value that it captured at its data input (``SI`` in shift, ``D`` in capture). Its
+``QN`` pin shows the complement. Synthesis keeps every register in its RTL polarity, so this is also the value of the
+register in the RTL.
+
+``scan_out_inversion`` counts the inversions from the cell to ``scan_out``: the ``QN`` output of the cell itself and of
+every later cell, and every inverter on the scan path, including those in the top between a slice's ``scan_out`` and
+the block's. ``scan_in_inversion`` counts the ``QN`` outputs of the earlier cells and the inverters from ``scan_in`` to
+the cell's ``SI``. Each is 1 where the count is odd. The two columns differ by the parity of the whole chain, which is
+the same for every cell of one chain (odd on 20 of the 68 chains).
+
+Location
+--------
+
+A row gives the centre of the cell's placed outline, which is the DEF location (the lower-left corner of the placed
+outline) plus half the cell's LEF size. The centre is used because it stays the same point of the cell when a slice is
+mirrored, where the lower-left corner would not. A slice cell's centre in the slice's DEF is moved into the top by its
+slice instance's placement in the top's DEF. The lower row of slices (0 to 3) is placed ``N`` and the upper row (4 to
+7) ``FS``, mirrored about the x axis, so for a slice placed at (``X``, ``Y``) with height ``H`` = 126.630 um:
+
+* ``N``: (``X + x``, ``Y + y``)
+* ``FS``: (``X + x``, ``Y + H - y``)
+
+For the example row, slice 5 is placed ``FS`` at (156.528, 149.490), and the cell's centre in the slice is at
+(60.453, 85.185), which gives (216.981, 190.935).
+
+Checks
+------
+
+The map is written only from chains that pass these checks, each made on both levels. ``make scan-map`` prints one
+``scan-map PASS`` or ``scan-map FAIL`` line for each level and fails on any problem.
+
+* Each chain is traced from its ``scan_in`` bit through buffers and inverters, from each cell's ``SI`` to its ``QN``,
+  to the ``scan_out`` bit of the same index. A fork, a dead end, a loop or another ``scan_out`` bit fails. The chains
+  are traced in the netlist and in the DEF's connectivity, which must agree cell for cell and inversion for inversion.
+* In the top, chain ``8k + c`` for ``k`` from 0 to 7 must pass through chain ``c`` of ``u_slice{k}`` with no top cell,
+  chains 64 to 67 must hold top cells only, and every slice chain must be on exactly one top chain.
+* Every scan flop of either netlist is on exactly one chain. The only registers outside the chains may be the reset
+  synchronizers and the test clock counter of the top, which are six registers. The slice has none.
+* The length and the first and last cell of each chain equal those that the scan stitch stage recorded, and the map
+  holds one row per scan flop.
+* Every netlist instance is in the DEF with the same cell and is placed, and every cell of the map is inside the die.
+* Each cell's clock pin is traced back through the clock tree buffers, clock gates and clock muxes. It must reach one
+  functional clock and one shift clock, and every cell of a chain must shift on the group in the Scan chains table.
+* Every routed pin of every slice instance (20,012 in all), moved into the top by the same transform as the cells,
+  must touch the wires of its net in the top's DEF. A wrong orientation or an offset in the transform fails here.
+
+``make scan-map-bad`` passes only when the check refuses each of three bad inputs kept in ``tests/cases/``: two
+neighbouring flops of slice chain 5 swapped in the slice's DEF (the chain order differs from the netlist), slice 5
+placed ``N`` instead of ``FS`` in the top's DEF (its 2,641 routed pins miss their wires), and two ``scan_in`` bits of
+slice 2 crossed in the top's netlist (chains 19 and 20 end at each other's ``scan_out`` and run through the wrong slice
+chains).

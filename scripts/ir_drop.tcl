@@ -1,4 +1,5 @@
-# Static IR drop of one level in shift, with random data in every chain
+# Static IR drop of one level, in shift with random data in every chain or in
+# function with the activity of the testbench's workload
 
 source [file join [file dirname [info script]] .. flow load.tcl]
 set out $::env(OUT_DIR)
@@ -27,28 +28,42 @@ foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
   }
 }
 
-# Shift activity: every scan flop takes a random bit on each edge of its
-# group clock, so its output changes on half of them. Other inputs stand still.
-set flops [get_cells -filter "ref_name =~ SDFH*"]
-set_power_activity -input -activity 0
-foreach port [get_ports scan_in*] {
-  set_power_activity -input_ports $port -activity 0.5 -duty 0.5
-}
-set groups {}
-foreach flop $flops {
-  set clock_pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
-  set clocks [get_property $clock_pin clocks]
-  if {[llength $clocks] == 0} {
-    error "scan flop [get_full_name $flop] has no clock in shift"
+if {$::env(MODE) eq "shift"} {
+  # Shift activity: every scan flop takes a random bit on each edge of its
+  # group clock, so its output changes on half of them. Other inputs stand still.
+  set flops [get_cells -filter "ref_name =~ SDFH*"]
+  set_power_activity -input -activity 0
+  foreach port [get_ports scan_in*] {
+    set_power_activity -input_ports $port -activity 0.5 -duty 0.5
   }
-  dict lappend groups [get_name [lindex $clocks 0]] [get_pins -of_objects $flop -filter "lib_pin_name == QN"]
-}
-dict for {clock pins} $groups {
-  set_power_activity -pins $pins -activity 0.5 -duty 0.5 -clock [get_clocks $clock]
-  puts "shift activity: [llength $pins] scan flops on $clock"
+  set groups {}
+  foreach flop $flops {
+    set clock_pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] == 0} {
+      error "scan flop [get_full_name $flop] has no clock in shift"
+    }
+    dict lappend groups [get_name [lindex $clocks 0]] [get_pins -of_objects $flop -filter "lib_pin_name == QN"]
+  }
+  dict for {clock pins} $groups {
+    set_power_activity -pins $pins -activity 0.5 -duty 0.5 -clock [get_clocks $clock]
+    puts "shift activity: [llength $pins] scan flops on $clock"
+  }
+} else {
+  # Function: one set_power_activity a driving pin and input port, from the
+  # gate-level workload run
+  set clock [get_clocks clk]
+  source $::env(ACTIVITY)
+
+  # Each SRAM at the specification's figure for an access every cycle, in
+  # place of its Liberty model's clock-pin energy
+  set srams [get_cells -filter "ref_name == fakeram7_64x256"]
+  foreach sram $srams {
+    set_pdnsim_inst_power -inst [get_full_name $sram] -power $::env(SRAM_POWER_W)
+  }
 }
 
-# A slice in the top draws its own shift power through its supply pins
+# A slice in the top draws its own power through its supply pins
 if {[info exists ::env(BLOCK_POWER_W)]} {
   foreach block [get_cells -filter "ref_name == tub_slice"] {
     set_pdnsim_inst_power -inst [get_full_name $block] -power $::env(BLOCK_POWER_W)
@@ -64,6 +79,9 @@ foreach line [split $power \n] {
   if {[regexp {^(Macro|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
     puts $results [format "%s_power_w %.9f" [string tolower $group] $total]
   }
+}
+if {[info exists srams]} {
+  puts $results [format "sram_count %d" [llength $srams]]
 }
 
 # Feed points: the level's own supply pins, or for the top a vsrc file of its
@@ -105,4 +123,4 @@ foreach net {VDD VSS} {
   puts $results [format "%s_drop_peak_pct %.4f" $net [expr {100.0 * $scale * $worst / $supply}]]
 }
 close $results
-puts "shift IR of $level done"
+puts "$::env(MODE) IR of $level done"

@@ -70,3 +70,30 @@ foreach line [split $slices \n] {
 puts $results [format "slices_mw %.6f" [expr {$slice_total * 1e3}]]
 close $results
 puts "power of $run done"
+
+# Activity at every slice pin, for the static drop of each level in function.
+# A hierarchical pin has no activity of its own, so each takes that of a leaf
+# pin on its net outside the slice or, where the net runs from slice to slice,
+# inside it.
+if {[info exists ::env(BOUNDARY)]} {
+  set file [open $::env(BOUNDARY) w]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tub_slice"]] {
+    set leaf ""
+    set nets [get_nets -of_objects $pin]
+    lappend nets {*}[get_nets -quiet [get_full_name $pin]]
+    foreach other [get_pins -of_objects $nets] {
+      if {![get_property $other is_hierarchical]} {
+        set leaf $other
+        break
+      }
+    }
+    if {$leaf eq ""} {
+      puts $file [list [get_full_name $pin] [get_property $pin direction] 0 0 none]
+      continue
+    }
+    lassign [get_property $leaf activity] density duty origin
+    puts $file [list [get_full_name $pin] [get_property $pin direction] $density $duty $origin]
+  }
+  close $file
+  puts "slice pin activity written"
+}

@@ -8,12 +8,14 @@ import subprocess
 import sys
 
 LIMITS = {"tub_slice": 0.4, "tub": 2.0}
+TOTAL_LIMIT = 3.0
 PEAK_SCALE = 1.25
+CHECK = "shift-ir"
 SDC = {"tub_slice": "constraints/tub_slice_shift.sdc", "tub": "constraints/tub_shift.sdc"}
 
 
 def fail(message):
-    print(f"shift-ir FAIL: {message}")
+    print(f"{CHECK} FAIL: {message}")
     sys.exit(1)
 
 
@@ -67,14 +69,15 @@ def run_level(level, arguments, environment_extra):
     def_path = arguments.slice_def if level == "tub_slice" else arguments.top_def
     spef = arguments.slice_spef if level == "tub_slice" else arguments.top_spef
     environment = dict(os.environ, LEVEL=level, PLATFORM_DIR=arguments.platform, BUILD_DIR=f"build/{level}",
-                       SDC=SDC[level], DEF=def_path, SPEF=spef, OUT_DIR=work, PEAK_SCALE=str(PEAK_SCALE),
+                       MODE="shift", SDC=SDC[level], DEF=def_path, SPEF=spef, OUT_DIR=work, PEAK_SCALE=str(PEAK_SCALE),
                        SLICE_LEF=arguments.slice_lef, SLICE_LIB_SLOW=arguments.slice_lib,
-                       SLICE_LIB_FAST=arguments.slice_lib, SLICE_LIB_TYPICAL=arguments.slice_lib, **environment_extra)
+                       SLICE_LIB_FAST=arguments.slice_lib, SLICE_LIB_TYPICAL=arguments.slice_lib)
+    environment.update(environment_extra)
     log_path = os.path.join(work, "run.log")
     with open(log_path, "w") as log:
         try:
             code = subprocess.run(["openroad", "-no_splash", "-threads", str(arguments.threads), "-exit",
-                                   "scripts/shift_ir.tcl"], env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                   "scripts/ir_drop.tcl"], env=environment, stdout=log, stderr=subprocess.STDOUT,
                                   timeout=arguments.timeout).returncode
         except subprocess.TimeoutExpired:
             fail(f"the {level} analysis ran past {arguments.timeout} s")
@@ -130,6 +133,7 @@ def main():
 
     misses = []
     parts = []
+    total = 0.0
     for level, found in figures.items():
         worst = max(found["VDD_drop_peak_pct"][0], found["VSS_drop_peak_pct"][0])
         rail = "VDD" if found["VDD_drop_peak_pct"][0] >= found["VSS_drop_peak_pct"][0] else "VSS"
@@ -143,10 +147,15 @@ def main():
         print(f"  {level}: VDD {found['VDD_drop_v'][0] * 1e3:.2f} mV at {found['VDD_drop_v'][1]}, VSS "
               f"{found['VSS_drop_v'][0] * 1e3:.2f} mV at {found['VSS_drop_v'][1]}, at {power_text}, fed at {feed}")
         parts.append(f"{level} {worst:.3f}% ({rail}, limit {LIMITS[level]}%)")
+        total += worst
         if worst > LIMITS[level]:
             misses.append(level)
-    summary = (f"worst static drop in shift at {PEAK_SCALE} times the random-data power: {', '.join(parts)}; "
-               f"SS, routed parasitics, scan flops toggling on half their shift edges")
+    summary = f"worst static drop in shift at {PEAK_SCALE} times the random-data power: {', '.join(parts)}"
+    if len(figures) == 2:
+        summary += f"; sum {total:.3f}% (limit {TOTAL_LIMIT}%)"
+        if total > TOTAL_LIMIT:
+            misses.append("sum")
+    summary += "; SS, routed parasitics, scan flops toggling on half their shift edges"
     if misses:
         print(f"shift-ir FAIL: {summary}; over the share: {', '.join(misses)}")
         sys.exit(1)
