@@ -21,10 +21,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their M4 supply bars join the M5 straps that cross them
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [concat $macro_halo $macro_halo]
+# SRAMs: their M4 supply bars join M5 straps at a third of the core's pitch,
+# since each SRAM draws 4 mW through them
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_m5_sram width] -spacing [dict get $strap_m5_sram spacing] \
+  -pitch [dict get $strap_m5_sram pitch] -offset [dict get $strap_m5_sram offset]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

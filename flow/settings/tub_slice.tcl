@@ -29,6 +29,7 @@ set channel_pin_track_step 4
 # Power grid
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
+set strap_m5_sram {width 0.12 spacing 0.072 pitch 1.8 offset 0.9}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.2}
 set supply_pin_layer M6
 
