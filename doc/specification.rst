@@ -777,8 +777,8 @@ The first synthesis and the layout replaced the estimates above. With 48 table e
 the slice has 30,398 cells and 7,522 flops after synthesis, and 54% utilization after the scan swap gives a core of
 123.61 x 125.55 um and a die of 124.69 x 126.63 um (15,789 um2). Two rows of four slices, the channels and the north
 and south margins (none wider than 12 um) and two strips of about 20 um give the top a die of 574.13 x 287.01 um
-(164,780 um2). That die area is the figure that can join the limits as the goal on ``die_area_um2``. (At the first
-freeze, run 11, the figures were 15,775 um2 for the slice and 164,502 um2 for the top.)
+(164,780 um2). These outlines are limits: ``die_area_um2`` may not exceed 15,800 um2 for the slice and 164,800 um2
+for the top. (At the first freeze, run 11, the figures were 15,775 um2 for the slice and 164,502 um2 for the top.)
 
 Budgets
 =======
@@ -874,7 +874,24 @@ The requirement is 3% static drop per rail at 1.25 times peak power, in function
 sit on the top's grid, so the two levels' drops add. The slice gets 0.4% and the top 2.0%, which leaves 0.6% unused.
 Peak function power comes from all slices filling and committing under snoops, with each SRAM at 4 mW. Sign-off
 takes it from the steady part of the testbench's workload run, which the run marks with ``FIGURE steady_begin_ns`` and
-``FIGURE steady_end_ns``, and feeds the top's grid from bumps 50 um apart for each rail over the whole top. Peak shift
+``FIGURE steady_end_ns``, and feeds the top's grid from bumps 50 um apart for each rail over the whole top.
+
+The power is taken at SS, the corner of the other targets, where a given activity draws the most current (the lowest
+supply and the highest leakage). The SRAM's Liberty model charges 2.69 pJ on every clock, whether the SRAM is
+accessed or not, and 0.13 mW of leakage, so an SRAM clocked every cycle at 850 MHz draws 2.42 mW in it. Sign-off adds
+1.6 mW to each SRAM, which brings it to the 4 mW of an access every cycle. The workload clocks every SRAM on every
+cycle, so the figure stands for the peak even where the SRAM is idle.
+
+Sign-off judges the drop at 1.0 times that power against each level's share. ``make function-ir`` takes the
+factor of 1.25: it runs the workload's gate-level activity (from ``make idle-power``) through the whole block at
+SS, draws the busiest slice alone from its supply pins with each SRAM at exactly 4 mW, and then the top from its
+bumps with every slice at that slice's power. ``make shift-ir`` does the same for shift. Both report each level
+against its share and the sum against 3%. Their grid resistances are the platform's wire and via figures, with the
+extraction rules' figures for M8 and M9.
+
+Each SRAM draws its current through its M4 supply bars. Over the SRAMs the slice has M5 straps at 1.8 um, a third
+of the core's pitch, joined to the bars below and the M6 straps above. With the core's straps alone, the drop at an
+SRAM's pin was 0.449% at 1.25 times peak, over the slice's share (layouts of run 18). Peak shift
 power comes from random data in every chain, with the four groups 2.5 ns apart so that no more than a quarter of the
 flops switch on one edge.
 

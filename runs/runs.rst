@@ -210,3 +210,13 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 4,654 and eight slices
+   * - 19
+     - 2026-12-24
+     - tub_slice
+     - denser M5 over the SRAMs; leakage stage, not signed off
+     - +7.2
+     - 0
+     - +8.9
+     - 0
+     - \-
+     - 9,248

@@ -1,0 +1,68 @@
+=====================================================
+Run 19: IR drop at the specification's conditions
+=====================================================
+
+The specification asks for 3% of static drop per rail at 1.25 times peak power, with each SRAM at 4 mW when accessed
+every cycle. Sign-off had judged function at 1.0 times and at TT, and the SRAMs drew only their Liberty model's
+clock-pin energy. This run measures function at the specification's conditions, finds the slice over its share, and
+changes the slice's grid.
+
+Changes
+=======
+
+- The locked limits now hold the outlines of the RTL freeze as goals on ``die_area_um2`` (slice 15,800 um2, top
+  164,800 um2). Run 18's layouts read 15,789 and 164,780 um2.
+- Sign-off's power is taken at SS, and each SRAM gets 1.6 mW on top of the 2.42 mW that its Liberty model gives
+  for a clock every cycle (Specification, IR drop). ``signoff run signoff/tub_slice.toml --only power,ir`` on the
+  layouts of run 18 then read 10.95 mW (8.05 mW of it in the two SRAMs) and 0.225% of drop at 1.0 times.
+- ``make function-ir`` runs the workload's gate-level activity through the whole block at SS, draws the busiest
+  slice alone from its supply pins with each SRAM at 4 mW, then the top from its bumps with every slice at that
+  power, and reports each level against its share and the sum against 3% at 1.25 times. It joins ``make checks``,
+  and ``make signoff`` now runs ``make checks`` beside the two sign-off runs and fails if any of them fails.
+
+Result on the layouts of run 18
+===============================
+
+.. code-block:: text
+
+   tub_slice: VDD 2.23 mV at u_data_store.u_sram_low.u_macro/VDD, VSS 2.26 mV at u_data_store.u_sram_low.u_macro/VSS,
+     at 12.19 mW with the SRAMs at 4.0 mW each, fed at its supply pins
+   tub: VDD 7.09 mV at FILLER_662_10608/VDD, VSS 9.36 mV at output9535/VSS, at 8.22 mW of its own cells and
+     12.19 mW in each slice, fed at 360 VDD and 330 VSS bump points
+   function-ir FAIL: worst static drop in function at 1.25 times the workload's power: tub_slice 0.449% (VSS, limit
+     0.4%), tub 1.857% (VSS, limit 2.0%); sum 2.306% (limit 3.0%)
+
+The slice's worst point is an SRAM's supply pin. Each SRAM takes its current through 62 M4 bars of each rail, which
+met the core's M5 straps only every 5.4 um. The worst standard cell dropped 1.48 mV at 1.0 times (0.29% at 1.25
+times).
+
+Fix
+===
+
+A macro grid over the SRAMs adds M5 straps at 1.8 um, a third of the core's pitch, joined to the M4 bars below and
+the M6 straps above, with no halo so that the core's straps and rails still reach the rows beside the SRAMs. On the
+power-grid stage alone, with each SRAM drawing 5 mW (1.25 times 4 mW) and no other current, the drop at the worst
+SRAM pin fell from 2.73 mV (0.43%) to 1.49 mV (0.24%).
+
+The slice was laid out again with it: 40,942 placed cells (42,237 in run 18), setup +7.2 ps and hold +8.9 ps in the
+flow after the leakage stage. Its sign-off, its views, the top's layout and ``make function-ir`` on the new layouts
+have not been run, so ``function-ir`` stands in ``signoff/pending`` with the figure of run 18.
+
+Idle power
+==========
+
+A breakdown by instance over the idle run's activity at SS (a scratch session on the layouts of run 18, not kept)
+gives the top 1.92 mW: 1.25 mW is the dynamic power of the ungated core clock tree and its 380 ungated flops (the
+flops 0.33 mW, the leaf buffers that feed only them 0.335 mW, the trunks to the clock gates and the slices' clock
+pins 0.63 mW). Every gated branch of the top is nearly still at idle. In each slice the clock buffers draw about
+0.23 mW and the SRAMs' clock already runs behind a gate, so the SRAM branch is not a cause. The ungated flops of the
+top are the distributor's credit and pending inputs (80), the link merge's request, grant and grant delay registers
+(112), the coordinator's outcome registers (32), link credits, opcodes and valid bits, and synchronizer stages.
+The registers that launch paths across the die stay on the core clock (run 16). Gating the others is the first
+attempt at the 14.0% aim; it had not been measured when this record was written.
+
+What was not run
+================
+
+Neither level has had a whole sign-off run since run 18, the top has not been laid out on the new slice, and the
+bad input of ``make function-ir`` (the top fed at one corner) had not finished.
