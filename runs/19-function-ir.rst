@@ -64,5 +64,10 @@ attempt at the 14.0% aim; it had not been measured when this record was written.
 What was not run
 ================
 
-Neither level has had a whole sign-off run since run 18, the top has not been laid out on the new slice, and the
-bad input of ``make function-ir`` (the top fed at one corner) had not finished.
+Neither level has had a whole sign-off run since run 18, and the top has not been laid out on the new slice.
+
+The check's bad input, the top fed at one bump a rail (``make function-ir-bad``, run by hand with the flat session
+of the run above), fails as it must::
+
+   function-ir FAIL: worst static drop in function at 1.25 times the workload's power: tub 198.634% (VDD, limit
+     2.0%); SS, routed parasitics, u_slice7's activity in the slice; over the share: tub
