@@ -45,8 +45,9 @@ power-grid stage alone, with each SRAM drawing 5 mW (1.25 times 4 mW) and no oth
 SRAM pin fell from 2.73 mV (0.43%) to 1.49 mV (0.24%).
 
 The slice was laid out again with it: 40,942 placed cells (42,237 in run 18), setup +7.2 ps and hold +8.9 ps in the
-flow after the leakage stage. Its sign-off, its views, the top's layout and ``make function-ir`` on the new layouts
-have not been run, so ``function-ir`` stands in ``signoff/pending`` with the figure of run 18.
+flow after the leakage stage. The top was then laid out on the new slice's views: 40,395 cells, setup +30.0 ps and
+hold +11.7 ps in the flow after its leakage stage (+32.1 and +10.6 after the ECO). Neither level's sign-off and no
+own check has been run on these layouts, so ``function-ir`` stands in ``signoff/pending`` with the figure of run 18.
 
 Idle power
 ==========
@@ -60,6 +61,62 @@ top are the distributor's credit and pending inputs (80), the link merge's reque
 (112), the coordinator's outcome registers (32), link credits, opcodes and valid bits, and synchronizer stages.
 The registers that launch paths across the die stay on the core clock (run 16). Gating the others is the first
 attempt at the 14.0% aim; it had not been measured when this record was written.
+
+Placed cells by class
+=====================
+
+``make cell-census`` on the layouts of run 18 (both levels pass its check against every stage report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - tub_slice
+     - tub
+   * - Logic from synthesis
+     - 21,517
+     - 11,676
+   * - Scan flops, and flops outside the chains
+     - 7,522 and 0
+     - 4,500 and 6
+   * - Clock gates
+     - 972
+     - 195
+   * - Clock tree buffers
+     - 1,191
+     - 662
+   * - Port buffers
+     - 2,636
+     - 1,438
+   * - Tie cells
+     - 20
+     - 1,333
+   * - Scan enable and scan-out buffers
+     - 288
+     - 133
+   * - Design repair buffers (slew, long wires)
+     - 28
+     - 8,113
+   * - Setup repair cells
+     - 2,703
+     - 2,933
+   * - Hold cells
+     - 5,360
+     - 8,935
+   * - Total
+     - 42,237
+     - 39,924
+
+The top grows from 16,430 synthesized cells to 39,924 mostly by hold cells and repair buffers. Of the 8,935 hold
+cells, 3,326 sit on the fabric inputs (about six a bit), 1,967 between slice outputs and top registers and 1,766 on
+the scan hops between the top's own flops; 4,275 were added at routing, where hold was repaired on global-route
+estimates (fast-corner worst -69 ps) that the extracted layout did not bear out. A re-timing of the final layout
+gives the fabric-input paths 34 to 62 ps of hold slack, so most of those cells are not needed; repairing hold only
+on extracted wires in the ECO stage, and stitching the top's chains by clock leaf, are the fixes to try. Of the 8,113
+design repair buffers, 7,087 came from the routing stage's repair of nets that run 50 to 110 um between the
+distributor, the slices and the link merge (the stream to slices 0 and 4 alone about 2,400); the router buffers them
+by a rule of its own, which no constraint asks for. The 1,302 tie cells on the unused egress inputs of slices 0 and
+4 (one a pin) could share a tie per group of pins. These are estimates from a re-timing, not from a run.
 
 What was not run
 ================
