@@ -59,8 +59,19 @@ pins 0.63 mW). Every gated branch of the top is nearly still at idle. In each sl
 0.23 mW and the SRAMs' clock already runs behind a gate, so the SRAM branch is not a cause. The ungated flops of the
 top are the distributor's credit and pending inputs (80), the link merge's request, grant and grant delay registers
 (112), the coordinator's outcome registers (32), link credits, opcodes and valid bits, and synchronizer stages.
-The registers that launch paths across the die stay on the core clock (run 16). Gating the others is the first
-attempt at the 14.0% aim; it had not been measured when this record was written.
+The registers that launch paths across the die stay on the core clock (run 16).
+
+The first attempt (``runs/19-top-gates.patch``, RTL not merged) puts 172 of the top's ungated flops behind six
+gates: the distributor's credit and pending inputs (80) and its stream, tag and notice state (32), the coordinator's
+notice inputs (12), the link merge's request inputs of slices 1 to 3 and 5 to 7 (24), its request outputs (8) and
+its response outputs (16). Each enable is a superset of its registers' load condition and is open in reset. The
+request inputs of slices 0 and 4 (125 ps of slack) and the link credit counters (+22.9 ps) stay ungated. The RTL
+bench passed (design and bench checks, 17 of 17). The top's layout, with the slice of run 18, reached -138.1 ps after
+the global-route repair (run 18: -200.2 ps), with none of the new enables among the worst paths, but detailed
+routing stopped with 26 violations in the coordinator's per-tag logic in the centre channel (x 262 to 275 um, y 140
+to 148 um), the same in each of its three rounds and at two thread counts. The clock tree had 541 buffers on ``clk``
+against 477. No idle power was measured. Leaving out the coordinator's gate, the only new one in that cluster, is the
+next try.
 
 Placed cells by class
 =====================
