@@ -1,5 +1,5 @@
 # Constraints of one level and mode with every value resolved, for tools that
-# lack the sign-off command's helper
+# lack the sign-off command's SDC procedures
 
 source [file join [file dirname [info script]] .. .. flow load.tcl]
 set sdc_file $::env(SDC_FILE)
