@@ -406,9 +406,9 @@ slvt-share-bad:
 
 cell-census:
 	@python3 scripts/cell_census.py --level tub_slice --def build/tub_slice/final.def --synth $(SYNTH_NETLIST_tub_slice) \
-	  --lef $(gds_lefs_tub_slice) --stages build/tub_slice --check
+	  --lef $(gds_lefs_tub_slice) --stages build/tub_slice --check --hold
 	@python3 scripts/cell_census.py --level tub --def build/tub/final.def --synth $(SYNTH_NETLIST_tub) \
-	  --lef $(gds_lefs_tub) --stages build/tub --check
+	  --lef $(gds_lefs_tub) --stages build/tub --check --hold
 
 cell-census-bad:
 	@mkdir -p $(CHECKS)

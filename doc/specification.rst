@@ -22,15 +22,15 @@ One slice is hardened and placed eight times in the top. The sign-off levels are
    * - Level
      - Module
      - Contents
-     - Cells (estimate)
+     - Cells: planned, synthesized, placed
    * - tub_slice
      - ``tub_slice``, eight instances ``u_slice0`` to ``u_slice7``
      - Write-set table, two SRAMs, ownership-request engine, snoop responder, commit sequencer, stream and egress hops
-     - 24,000
+     - 24,000; 30,398; 40,942
    * - tub
      - ``tub``
      - Request distributor, link merge, coordinator, registers, test clock generator, reset synchronizers
-     - 14,000
+     - 14,000; 16,430; 40,395
 
 Address bits 8:6 select the slice and bit 8 the row: slices 0 to 3 form the south row from west to east, slices 4 to 7
 the north row. A line address is bits 45:6 (40 bits) and the table key is bits 45:9 (37 bits), because bits 8:6 are
@@ -40,6 +40,91 @@ The sizing parameter ``TABLE_ENTRIES`` (package ``tub_pkg``) is 48. The plan all
 first synthesis so as to bring the slice nearest 24,000 cells, and 48 was nearest (run 01). The block therefore holds
 384 lines in flight. The SRAMs stay 64 words deep, and the upper 16 words of each slice are unused. The interface
 figures that name 48 entries follow this parameter.
+
+Placed cells by kind
+--------------------
+
+The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 30,398 + 16,430 = 259,614 cells,
+and the final layouts 8 x 40,942 + 40,395 = 367,931 placed standard cells, taps, row ends and fill left out. The
+figures below are from ``make cell-census`` on the final databases of run 20, which also checks each class against
+every stage's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Kind
+     - tub_slice
+     - tub
+     - Added by
+   * - Logic from synthesis
+     - 21,465
+     - 11,694
+     - synthesis (439 and 34 cells removed by the layout)
+   * - Scan flops, and flops outside the chains
+     - 7,522 and 0
+     - 4,500 and 6
+     - synthesis, then the scan swap
+   * - Clock gates
+     - 972
+     - 195
+     - synthesis, from the enables, and the RTL's gates
+   * - Clock tree buffers
+     - 1,133
+     - 553
+     - clock tree
+   * - Port buffers
+     - 2,637
+     - 1,451
+     - clock tree stage, one at each port
+   * - Scan enable and scan-out buffers
+     - 288
+     - 135
+     - scan stitch
+   * - Tie cells
+     - 20
+     - 1,333
+     - global placement
+   * - Design repair buffers (slew, capacitance, long wires)
+     - 45
+     - 8,036
+     - detailed placement and routing
+   * - Setup repair cells
+     - 2,680
+     - 2,779
+     - global placement and later
+   * - Hold cells
+     - 4,180
+     - 9,713
+     - clock tree stage, routing and ECO
+   * - Total
+     - 40,942
+     - 40,395
+     -
+
+The slice synthesizes over its estimate because the kit's flops have only an inverted output, and keeping every
+register at its RTL polarity costs about one inverter a flop, and because the four data-lane message slots add about
+2,100 flops that the plan did not count (runs 01 and 02). Its layout adds 10,544 cells: the port buffers that hold the
+port budgets against the slice's own cells, the clock tree, and 4,180 hold cells, of which 1,553 lie on scan hops
+between neighbouring flops, 1,227 on the SRAMs' inputs (the macro asks for about 50 ps of hold at every corner) and
+1,168 on data paths into flops.
+
+The top grows from 16,430 synthesized cells to 40,395 mostly by hold cells (9,713) and design repair buffers (8,036):
+
+* Hold cells: 2,162 lie on the paths from the input ports (fabric, link, APB and test), 1,540 on the scan hops
+  between the top's own flops, 650 ahead of output ports and 4,367 between logic and the data inputs of flops.
+  3,421 were added after the clock tree, 5,554 at routing, where hold is repaired on global-route estimates, and 738
+  in the ECO on extracted wires. A re-timing of run 18's layout gave the fabric-input paths 34 to 62 ps of hold slack
+  (run 19), so many of the cells added at routing are not needed there. Repairing hold only on extracted wires in the
+  ECO stage, and stitching the top's chains by clock leaf, would reduce this class; neither has been run.
+* Design repair buffers: nearly all (6,945) come from the routing stage's repair of slew and capacitance on nets that
+  run 50 to 110 um between the distributor, the slices and the link merge (on run 18's layout the stream to slices 0
+  and 4 alone took about 2,400). The router buffers them by a rule of its own that no constraint asks for; stronger drivers on those nets or
+  a repair limited to the constraints' own limits would reduce the class.
+* Tie cells: 1,302 of the 1,333 hold the unused egress inputs of slices 0 and 4, one a pin. One tie cell for a group
+  of neighbouring pins would remove most of them.
+
+Neither the function nor the chains are padded or cut to change these counts.
 
 Slice units
 -----------
@@ -539,9 +624,6 @@ handshake, so that it arrives early in the cycle. The other gates of the top, ea
      - A ready vote of slice 0, any abort vote, a line notice, a decided tag, a decision in its register, the settle
        line's last stage, an offered completion or a completion event
 
-The coordinator's transport register and the link merge's grant register and grant delay lines launch paths across
-the die to the slices and stay on the core clock: behind a gate, the tree reached the grant register about 100 ps
-later than the ungated registers, which those paths do not have.
    * - Link merge, snoop and H2D response input payloads
      - The port's valid
    * - Link merge, arbiter state and message counts
@@ -554,6 +636,10 @@ later than the ungated registers, which those paths do not have.
      - The counter's increment; the snapshot request
    * - Registers, APB read data and error (``pclk``)
      - An access about to enter its access phase, or read data or error still held
+
+The coordinator's transport register and the link merge's grant register and grant delay lines launch paths across
+the die to the slices and stay on the core clock: behind a gate, the tree reached the grant register about 100 ps
+later than the ungated registers, which those paths do not have.
 
 Modes
 =====

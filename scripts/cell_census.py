@@ -53,6 +53,10 @@ class CensusError(Exception):
     pass
 
 
+# Direction of each (master, pin), filled by read_lef_masters
+PIN_DIRECTIONS = {}
+
+
 def read_lef_masters(paths):
     """LEF class and area in um2 of every master."""
     classes = {}
@@ -61,10 +65,15 @@ def read_lef_masters(paths):
         if not os.path.exists(path):
             raise CensusError(f"missing LEF {path}")
         macro = None
+        pin = None
         for line in open(path):
             words = line.replace(";", " ").split()
             if words[:1] == ["MACRO"]:
                 macro = words[1]
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and macro and pin:
+                PIN_DIRECTIONS[(macro, pin)] = words[1]
             elif words[:1] == ["CLASS"] and macro and macro not in classes:
                 classes[macro] = " ".join(words[1:])
             elif words[:1] == ["SIZE"] and macro and len(words) >= 4:
@@ -244,6 +253,119 @@ def print_table(header, rows, rst, title):
     print()
 
 
+def read_nets(path):
+    """Connections of every net of a DEF: a list of (instance, pin), with PIN for a port."""
+    nets = []
+    inside = False
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if re.match(r"^NETS \d+ ;", line):
+                    inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            head = text.split("+", 1)[0]
+            if not head.lstrip().startswith("-"):
+                raise CensusError(f"unreadable net in {path}: {head[:80]}")
+            nets.append([(re.sub(r"\\(.)", r"\1", instance), pin)
+                         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)])
+    if not inside:
+        raise CensusError(f"{path} has no NETS section")
+    return nets
+
+
+def end_kind(instance, pin, masters_of, kinds, output):
+    """What a chain of hold cells starts from (output) or ends at, in words."""
+    if instance == "PIN":
+        return "an output port" if not output else "an input port"
+    kind = kinds[instance]
+    master = masters_of[instance]
+    if kind == "macros":
+        return f"{'an output' if output else 'an input'} of {master}"
+    if kind == "port buffers":
+        return "an input port's buffer" if instance.startswith("input") else "an output port's buffer"
+    if kind == "scan flops":
+        if output:
+            return "a flop's output"
+        return "a flop's scan input" if pin == "SI" else "a flop's data input" if pin == "D" else f"a flop's {pin}"
+    if kind == "clock gates":
+        return "a clock gate's output" if output else "a clock gate's enable"
+    return f"{'an output' if output else 'an input'} of {kind}" if kind != "logic" else \
+        ("a logic output" if output else "a logic input")
+
+
+def hold_breakdown(path, masters, synthesized):
+    """Hold cells counted by the cell that drives their chain and the pins that it ends at."""
+    masters_of = {}
+    kinds = {}
+    for name, master, _ in read_components(path):
+        masters_of[name] = master
+        found = classify(name, master, masters[master][0], synthesized)
+        kinds[name] = found[0] if found else "of no class"
+    driver_of = {}
+    sinks_of = {}
+    for connections in read_nets(path):
+        drivers = []
+        loads = []
+        for instance, pin in connections:
+            if instance == "PIN":
+                # A port: an input drives the net, an output loads it. The DEF's PINS section is not read, so a
+                # port is taken by whether the net has another driver.
+                loads.append((instance, pin))
+                continue
+            if instance not in masters_of:
+                raise CensusError(f"{path}: net pin of unknown instance {instance}")
+            direction = PIN_DIRECTIONS.get((masters_of[instance], pin))
+            if direction is None:
+                raise CensusError(f"{path}: no direction for pin {pin} of {masters_of[instance]}")
+            (drivers if direction == "OUTPUT" else loads).append((instance, pin))
+        if not drivers:
+            ports = [load for load in loads if load[0] == "PIN"]
+            if not ports:
+                continue
+            drivers = ports[:1]
+            loads = [load for load in loads if load not in drivers]
+        else:
+            loads = [load for load in loads]
+        for instance, pin in loads:
+            if instance != "PIN" and kinds[instance] == "hold cells":
+                driver_of[instance] = drivers[0]
+        for instance, pin in drivers:
+            if instance != "PIN" and kinds[instance] == "hold cells":
+                sinks_of[instance] = loads
+    holds = [name for name, kind in kinds.items() if kind == "hold cells"]
+    counts = {}
+    for name in holds:
+        start = driver_of.get(name)
+        seen = {name}
+        while start and start[0] != "PIN" and kinds[start[0]] == "hold cells" and start[0] not in seen:
+            seen.add(start[0])
+            start = driver_of.get(start[0])
+        ends = set()
+        queue = [name]
+        seen = {name}
+        while queue:
+            cell = queue.pop()
+            for instance, pin in sinks_of.get(cell, []):
+                if instance != "PIN" and kinds[instance] == "hold cells":
+                    if instance not in seen:
+                        seen.add(instance)
+                        queue.append(instance)
+                else:
+                    ends.add(end_kind(instance, pin, masters_of, kinds, False))
+        source = end_kind(start[0], start[1], masters_of, kinds, True) if start else "no driver"
+        sink = " and ".join(sorted(ends)) if ends else "no load"
+        counts[(source, sink)] = counts.get((source, sink), 0) + 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -252,6 +374,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--stages", help="build folder whose stage reports and DEFs are counted too")
     parser.add_argument("--rst", action="store_true", help="list-tables for the documents")
+    parser.add_argument("--hold", action="store_true",
+                        help="hold cells by the cell that drives their chain and the pins that it ends at")
     parser.add_argument("--check", action="store_true",
                         help="fail on an instance of no class, an unplaced cell or a count unlike the stage report's")
     arguments = parser.parse_args()
@@ -306,6 +430,22 @@ def main():
                  "all but taps, row ends, fill and macros"])
     print_table(["Class", "Cells", "Share", "Area (um2)", "Named"], rows, arguments.rst,
                 f"Placed cells of {level} by class")
+
+    if arguments.hold:
+        try:
+            breakdown = hold_breakdown(arguments.def_path, masters, synthesized)
+        except (CensusError, OSError) as error:
+            print(f"cell-census FAIL {level}: {error}")
+            sys.exit(1)
+        holds = total(counts, "hold cells")
+        rows = [[source, sink, number(count), f"{100.0 * count / holds:.1f}%"]
+                for (source, sink), count in sorted(breakdown.items(), key=lambda item: -item[1])]
+        rows.append(["all", "", number(sum(breakdown.values())), "100.0%"])
+        print_table(["Chain driven by", "Chain ends at", "Hold cells", "Share"], rows, arguments.rst,
+                    f"Hold cells of {level} by the ends of their chains")
+        if sum(breakdown.values()) != holds:
+            print(f"cell-census FAIL {level}: {sum(breakdown.values())} hold cells traced of {holds}")
+            sys.exit(1)
 
     problems = []
     for name, master in unknown[:20]:
