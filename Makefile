@@ -42,6 +42,7 @@ script_8_route := flow/route.tcl
 script_9_eco := flow/eco.tcl
 script_9_leakage := flow/leakage.tcl
 script_10_leakage := flow/leakage.tcl
+script_11_fix := flow/fix.tcl
 stage_script = $(or $(script_$(2)_$(1)),$(script_$(2)))
 
 SLICE_VIEWS := build/tub_slice/views
@@ -92,7 +93,8 @@ $(call stage_rules,$(1),5_scan_stitch,6_detail_place)
 $(call stage_rules,$(1),6_detail_place,7_clock_tree)
 $(call stage_rules,$(1),7_clock_tree,8_route)
 $(call stage_rules,$(1),8_route,9_eco)
-$(call stage_rules,$(1),$(leakage_from_$(1)),$(final_stage_$(1)))
+$(call stage_rules,$(1),$(leakage_from_$(1)),$(leakage_stage_$(1)))
+$(if $(fix_from_$(1)),$(call stage_rules,$(1),$(fix_from_$(1)),$(final_stage_$(1))))
 
 build/$(1)/%.png: build/$(1)/%.odb
 	@env $(call pnr_env,$(1)) IMAGE_DEF=build/$(1)/$$*.def IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(image_resolution_$(1)) \
@@ -118,12 +120,19 @@ signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
 endef
 
 # The slice closes at the route; the top takes its last setup repairs on the
-# extracted wires of the routed database. Both end with leakage recovery,
-# which writes the final files.
+# extracted wires of the routed database. Both end with leakage recovery, which
+# writes the final files, and the top then with its last fixes on the extracted
+# wires (flow/fix.tcl), which writes them again.
 leakage_from_tub_slice := 8_route
 leakage_from_tub := 9_eco
+leakage_stage_tub_slice := 9_leakage
+leakage_stage_tub := 10_leakage
+fix_from_tub := 10_leakage
 final_stage_tub_slice := 9_leakage
-final_stage_tub := 10_leakage
+final_stage_tub := 11_fix
+# The stage whose extraction final.spef is
+extracted_tub_slice := 8_route
+extracted_tub := 11_fix
 
 # GDS: the kit's layer map, each cell's own layout, and the routed slice in the top
 KLAYOUT ?= klayout

@@ -1003,3 +1003,12 @@ under 200 ps. The clock tree, the clock gates, the clock mux and the drivers of 
 slice is swapped before its timing views are written, so the top is laid out against the slice as it is signed
 off.
 
+The top then has one more stage on its extracted wires (``flow/fix.tcl``), which fails if any slew, capacitance or
+fanout violator is left. It gives a buffer of its own to an input port that still drives logic straight (the port
+buffering passes over a port whose loads include a clock gate's enable, since the gates are kept untouched), and it
+buffers a slice-to-slice net whose receiving slice pin is over its slew limit, next to the driving slice's pin: the
+weak driver lies inside the slice, and a buffer's input takes a slew that the slice's input pin does not. On the
+layouts of run 20 that was ``lnk_h2d_req_valid`` and bits 134 and 184 of the egress data lane into slices 1 to 3 and
+5 to 7 (13 buffers). The slice's own output buffers for those two bits sit away from their pins; placing every
+output buffer of the slice at its pin would remove the cause.
+
