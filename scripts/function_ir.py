@@ -32,6 +32,7 @@ def flat_power(arguments, work):
     """Power of the whole block over the workload's window, and the activity at every slice pin."""
     if arguments.reuse:
         return flat_results(arguments.reuse)
+    boundary = os.path.join(work, "slice_pins.txt")
     environment = dict(os.environ, PLATFORM_DIR=arguments.platform, OUT_DIR=work, RUN="workload_SS", CORNER="SS",
                        TOP_NETLIST=arguments.top_netlist, SLICE_NETLIST=arguments.slice_netlist,
                        TOP_SPEF=arguments.top_spef, SLICE_SPEF=arguments.slice_spef, SDC=SDC["tub"],
