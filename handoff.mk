@@ -115,6 +115,17 @@ $(HANDOFF)/$(1)_scan_map.csv: $(call handoff_sums,build/$(1)/scan_map.csv build/
 	cp build/$(1)/scan_map.csv $$@
 	$$(call handoff_origin,$$@,copy,build/$(1)/scan_map.csv)
 
+# Parasitics as the sign-off run extracted them from the final layout, which they must be newer than. The kit has
+# one extraction rule set, so sign-off's SS, TT and FF parasitics must be the same file, and one copy serves them all.
+$(HANDOFF)/$(1)_signoff.spef: $(call handoff_sums,$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef) build/$(1)/final.def)
+	@[ $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef -nt build/$(1)/final.def ] || { rm -f $$@; \
+	  echo "$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef is older than build/$(1)/final.def: run make signoff"; exit 1; }
+	@for corner in TT FF; do cmp -s $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$$$corner.spef \
+	  || { rm -f $$@; echo "sign-off's $$$$corner parasitics of $(1) differ from its SS parasitics"; exit 1; }; done
+	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $$@
+	$$(call handoff_origin,$$@,copy,$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef)
+
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(1),$(mode),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
 
@@ -172,8 +183,19 @@ $(HANDOFF)/tub.lef $(HANDOFF)/tub_pg.v &: $(call handoff_sums,build/tub/final.od
 	$(call handoff_origin,$(HANDOFF)/tub.lef,scripts/handoff/abstract.tcl,build/tub/final.odb)
 	$(call handoff_origin,$(HANDOFF)/tub_pg.v,scripts/handoff/abstract.tcl,build/tub/final.odb)
 
-HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .odb .def .v _pg.v .lef \
-  _nominal.spef _scan_map.csv _reports.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc \
+# Clock insertion delays of the whole block, flat, in function and shift at SS and FF
+$(HANDOFF)/tub_clocks.txt: $(call handoff_sums,build/tub/final.v build/tub/final.spef build/tub_slice/final.v \
+    build/tub_slice/final.spef) scripts/handoff/clocks.py scripts/handoff/clocks.tcl constraints/tub_func.sdc \
+    constraints/tub_shift.sdc constraints/tub_ports.sdc constraints/margins.sdc
+	@echo "tub clock insertion delays"
+	@mkdir -p $(@D)
+	@python3 scripts/handoff/clocks.py --top-netlist build/tub/final.v --slice-netlist build/tub_slice/final.v \
+	  --top-spef build/tub/final.spef --slice-spef build/tub_slice/final.spef --platform $(PLATFORM_DIR) \
+	  --work $(HANDOFF_WORK)/clocks --output $@ > $(HANDOFF_WORK)/clocks.log 2>&1 || { tail -5 $(HANDOFF_WORK)/clocks.log; exit 1; }
+	$(call handoff_origin,$@,scripts/handoff/clocks.py,build/tub/final.v build/tub/final.spef build/tub_slice/final.v build/tub_slice/final.spef)
+
+HANDOFF_FILES := $(HANDOFF)/tub_clocks.txt $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .odb .def .v _pg.v .lef \
+  _nominal.spef _signoff.spef _scan_map.csv _reports.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib))))
 HANDOFF_READBACKS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_WORK)/readback/$(level),.lef.txt \
   _pins.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc.txt $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib.txt))))
@@ -185,7 +207,7 @@ $(HANDOFF)/readback.txt: $(HANDOFF_READBACKS)
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) $(HANDOFF)/readback.txt scripts/handoff/manifest.py
 	@python3 scripts/handoff/manifest.py --folder $(HANDOFF) --origins $(HANDOFF_WORK)/origin \
 	  --files $(HANDOFF_FILES) $(HANDOFF)/readback.txt --stage tub_slice=$(final_stage_tub_slice) \
-	  --stage tub=$(final_stage_tub) --extracted tub_slice=$(leakage_from_tub_slice) --extracted tub=$(leakage_from_tub) \
+	  --stage tub=$(final_stage_tub) --extracted tub_slice=$(extracted_tub_slice) --extracted tub=$(extracted_tub) \
 	  --output $@
 
 # Every view and read-back is attempted, and one line gives the outcome: the targets that failed in this run, or

@@ -19,7 +19,9 @@ CONTENTS = [
     (r"\.def", "DEF of the placed and routed design"),
     (r"\.v", "final netlist without supply pins, fill and taps left out"),
     (r"_pg\.v", "final netlist with VDD and VSS pins and connections, for LVS"),
-    (r"_nominal\.spef", "parasitics from the kit's single extraction rule set, used at every corner"),
+    (r"_nominal\.spef", "parasitics from the kit's single extraction rule set as the flow extracted them, used at every corner"),
+    (r"_signoff\.spef", "parasitics as the sign-off run extracted them (its vias' resistances), the same at SS, TT and FF"),
+    (r"_clocks\.txt", "clock insertion delays of the whole block in function and shift at SS and FF, flat, routed parasitics"),
     (r"_scan_map\.csv", "scan map: every scan cell with its chain, position and placed location"),
     (r"_reports\.txt", "timing at SS and FF in every mode and static IR drop, summarized from the sign-off run and own checks"),
 ]
