@@ -9,37 +9,65 @@ The ports and their behaviour are given in Interface, and the clocks, modes and 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the installed tools. The views are taken from the signed-off
-databases of both levels. None of them exists yet. They are produced by the first complete run to GDS.
+``make handoff`` writes every view of both levels into ``build/handoff``, taken from the final databases as they stand:
+it never starts the layout flow, and it fails when a view's source is missing or older than the layout it describes
+(the scan maps, the sign-off runs, the IR checks). Run ``make signoff`` first, which builds both layouts from a clean
+checkout, signs them off and runs the project's own checks; ``make handoff`` then takes about 15 minutes. Nothing
+under ``build/`` is committed. ``build/handoff/manifest.csv`` lists each file with its level, its contents, the
+script and sources that made it, the layout stage, the commit and whether the checkout was clean, its size and its
+SHA-256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 56
+   :widths: 30 70
 
-   * - View
-     - Levels
+   * - Files (for each level, ``tub`` and ``tub_slice``)
      - Contents
-   * - GDS
-     - ``tub`` (slices and macros merged in)
-     - Final layout with the standard cells and the ``fakeram7_64x256`` macros merged
-   * - LEF
-     - ``tub``, ``tub_slice``
-     - Abstract: outline, pins with layers, routing blockages up to M7, supply pins on M8 and M9
-   * - Liberty
-     - ``tub``, ``tub_slice``
-     - Timing model per corner (slow and fast) and mode (func, capture, shift), written from the signed-off SDC
-   * - Netlist
-     - ``tub``, ``tub_slice``
-     - Final Verilog netlist with scan chains and clock tree, without fill cells
-   * - SPEF
-     - ``tub``, ``tub_slice``
-     - Parasitics extracted from the final layout
-   * - SDC
-     - ``tub``, ``tub_slice``
-     - One constraint file per mode (func, shift, capture), arranged by clock and interface
-   * - Scan map
-     - ``tub``
-     - Every scan cell with its chain, position, polarity and placed location, checked against the final netlist
+   * - ``LEVEL.gds``
+     - Final layout, with the standard cells merged in, and at the top the slices' own layouts. The kit's
+       ``fakeram7_64x256`` has no layout, so the SRAMs stay as their abstracts' outlines.
+   * - ``LEVEL.lef``
+     - Abstract: outline (``tub`` 574.128 x 287.010 um, ``tub_slice`` 124.686 x 126.630 um), signal pins with their
+       layers, routing blockage over the whole outline on every layer that the level uses (M1 to M9 at the top, M1 to
+       M6 in the slice), and VDD and VSS pins on the level's top layer (M9 at the top, M6 in the slice)
+   * - ``LEVEL_MODE_CORNER.lib``
+     - Timing model in each mode (``func``, ``shift``, ``capture``) at SS, TT and FF, written one corner a session
+       from the final database and the mode's constraints, without driving cells on the ports
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - Final netlist with scan chains and clock trees, fill and taps left out; the second copy has VDD and VSS pins
+       and connections, for LVS
+   * - ``LEVEL_nominal.spef``, ``LEVEL_signoff.spef``
+     - Parasitics of the final layout as the flow extracted them, and as the sign-off run extracted them with its
+       via resistances. The kit has one extraction rule set, so each serves every corner, and the sign-off run's SS,
+       TT and FF parasitics are checked to be one file.
+   * - ``LEVEL_MODE.sdc``
+     - Constraints of each mode in plain SDC, with every value resolved from the final layout, ps and fF
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - Final database of the router, and the DEF of the placed and routed design
+   * - ``LEVEL_scan_map.csv``
+     - Scan map (see below); the top's covers the whole block
+   * - ``LEVEL_reports.txt``
+     - Timing of every mode at SS and FF with the worst paths, and static IR drop in function and shift at 1.25
+       times peak power, summarized from the sign-off run and the own checks
+   * - ``tub_clocks.txt``
+     - Clock insertion delays of the whole block in function and shift at SS and FF (see Clocks)
+   * - ``readback.txt``
+     - Results of reading each view back
+
+Each view is read back once by the tool that would use it. Each LEF and Liberty file is read alone into plain OpenROAD
+with the kit's technology LEF and must give no warning and hold its level's cell. Each SDC is read with the delivered
+netlist, the slice's abstract and its timing model of the same mode, and must name only objects that exist. Every
+port of each netlist must be a pin of the level's LEF and of each of its timing models, and the reverse, with the
+supply pins of the ``_pg`` netlist. ``make handoff-bad`` shows that this pin check refuses the top's LEF with one pin
+removed.
+
+The delivered SDC stands alone. The project's own constraint files source a helper of the sign-off command and
+compute port references from the routed clock tree (the mean clock arrival at the registers that a port meets);
+``make handoff`` reads them into the final layout and writes them out again in plain SDC, each port's reference
+resolved to ``-reference_pin`` on the clock pin of the register nearest that mean arrival. The written files lose the
+comments: the reason for each exception stands only in the project's files under ``constraints/``. A tool that
+ignores ``-reference_pin`` times the ports against the ideal clock edge instead, which moves every port budget by the
+clock's insertion delay.
 
 Pins
 ====
@@ -76,13 +104,111 @@ Pins
 The timing of the ports assumes the chip side described in Specification, Budgets: 470 ps outside the block for the
 fabric, 530 ps for the link controller and 4 ns for APB, in each direction. Each input is driven by a
 ``BUFx4_ASAP7_75t_R`` and each output sees 5 fF (10 fF on the link ports). The top uses M1 to M7 for signals, and
-M8 and M9 for its power mesh, which must be fed by bumps at 50 um pitch for each rail over the whole block.
+M8 and M9 for its power mesh. The abstract blocks every layer from M1 to M9 over the whole outline, so no chip wire may
+cross the block; the pins lie on the outline's edge, at the layers in the table.
+
+Supply bumps and IR drop
+========================
+
+The block has one supply, VDD, 0.7 V at TT and 0.63 V at SS, and ground VSS. The top's mesh ends in M9 straps that
+run north to south, which the abstract gives as the VDD and VSS pins. The chip must put a bump on each rail every 50 um
+in both directions over the whole block, at a crossing of the rail's own M8 and M9 straps, each with a pad of about
+16 um on the M9 strap; VSS takes the other strap of each pair, about half a pitch from VDD. Sign-off and the own IR
+checks feed the mesh at exactly those points (``signoff/tub_bumps.toml``, made by ``flow/bumps.py`` from the final
+DEF: 72 VDD and 66 VSS bumps, five points on the strap under each pad). Fewer or coarser bumps raise the top's drop at
+once: fed at one bump a rail, the top's drop in function reads over 190%.
+
+Static IR drop on the final layouts of run 20, at SS, at 1.25 times peak power, each level against its share of the
+specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir`` with random data in every chain):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - ``tub_slice`` (share 0.4%)
+     - ``tub`` (share 2.0%)
+     - Sum (limit 3%)
+   * - Function
+     - 0.330% (VSS)
+     - 1.922% (VSS, at a link merge register)
+     - 2.251%
+   * - Shift
+     - 0.108%
+     - 1.115%
+     - 1.223%
+
+The slice is drawn alone from its supply pins, at the power of the busiest slice in the workload (12.02 mW with its
+SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
+
+Each figure is a static drop with ideal supplies at the bumps. The chip's drop from its supply to the bumps is not
+included; the two levels' shares leave 0.6% of the 3% unused.
 
 Clocks
 ======
 
-``clk`` and ``pclk`` are asynchronous to each other and to ``tclk``. ``tclk`` runs only in shift mode. The block
-builds its own clock tree from each clock pin, and the Liberty model gives the insertion delays.
+``clk`` and ``pclk`` are asynchronous to each other and to ``tclk``. ``tclk`` runs only in test mode. The block
+builds its own clock tree from each clock pin. The port budgets count from each clock's mean arrival at the block's
+registers (Specification, Budgets), so the chip balances its own registers on a port path against that arrival; the
+timing models carry the insertion delays in their arcs. For planning the chip's clocks and the tester, ``make handoff`` writes the insertion
+delays of the whole block, flat, with both levels' netlists and routed parasitics, to ``tub_clocks.txt``. From the
+final layouts of run 20 (early and late arrivals under the constraints' derates, in ps from the clock's edge at its
+pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 38 18 18
+
+   * - Clock
+     - Mode
+     - Clock pins
+     - SS
+     - FF
+   * - ``clk``
+     - func
+     - 64,625 registers of both levels and the 16 SRAMs
+     - 472.8 to 639.1
+     - 272.8 to 379.1
+   * - ``pclk``
+     - func
+     - 71 APB registers of the top
+     - 123.4 to 146.6
+     - 65.0 to 77.0
+   * - ``tclk_g0``
+     - shift
+     - top and slices 0 and 6 (19,477 registers, 4 SRAMs)
+     - 544.5 to 716.7
+     - 312.7 to 416.1
+   * - ``tclk_g0``, APB branch
+     - shift
+     - the 71 APB registers
+     - 588.3 to 677.3
+     - 346.5 to 396.7
+   * - ``tclk_g1``
+     - shift
+     - slices 1 and 7 (15,044 registers, 4 SRAMs)
+     - 535.7 to 697.1
+     - 312.3 to 403.1
+   * - ``tclk_g2``
+     - shift
+     - slices 2 and 4
+     - 551.9 to 711.8
+     - 323.8 to 418.2
+   * - ``tclk_g3``
+     - shift
+     - slices 3 and 5
+     - 547.1 to 707.8
+     - 318.7 to 411.8
+   * - ``tclk``
+     - both
+     - the two flops of the test clock counter
+     - 653.7 to 736.0
+     - 385.4 to 432.3
+
+The core clock reaches every register of the block within the specification's 100 ps of skew at both corners
+(``make flat-timing``). ``tclk`` alone clocks the two flops of the test clock counter; the registers of the four test
+groups take their group clocks from the counter's gates, and each group's edge is counted here from the ``tclk`` edge
+that it follows.
 
 Resets
 ======
@@ -187,9 +313,25 @@ So group 0 holds the top and slices 0 and 6, group 1 slices 1 and 7, group 2 sli
 and 5. Neighbouring slices shift at different times, which spreads the shift current over the die.
 
 A chain of group ``g`` samples its ``scan_in`` bit at each rising edge of ``tclk_g{g}`` and changes its ``scan_out``
-bit after it. The tester changes the inputs of group ``g`` after that group's falling edge (1.25 ns after its rising
-edge) and strobes its outputs before the group's next rising edge, 10 ns later. A shift of ``n`` positions takes
-``4n`` ``tclk`` cycles, ``n`` pulses of every group.
+bit after it. A shift of ``n`` positions takes ``4n`` ``tclk`` cycles, ``n`` pulses of every group.
+
+Tester timing
+-------------
+
+The shift constraints time the test ports against each group's rising edge as it arrives at the group's registers,
+the mean arrival of ``tclk_g0`` standing for all four groups, since every group clock is ``tclk`` behind one gate with
+a tree like group 0's. At the ``tclk`` pin these times are later by the insertion delay of ``tclk_g0`` (Clocks); the
+chip's own delays between its test pins and the block come on top.
+
+* ``tclk`` runs at a period of 2.5 ns with a 1.25 ns high phase. Each group clock is one high phase in four, so each
+  group shifts every 10 ns with a 1.25 ns pulse, and group ``g`` rises ``2.5g`` ns after group 0.
+* ``scan_in`` of a group-``g`` chain may change from group ``g``'s rising edge to 1.25 ns after it, and holds until
+  the group's next rising edge.
+* ``scan_out`` of a group-``g`` chain changes no earlier than group ``g``'s rising edge and is valid from 1.25 ns
+  before the group's next rising edge: strobe it in the last 1.25 ns of the group's 10 ns period.
+* ``tclk_phase`` changes no earlier than a rising edge of ``tclk`` and is valid from 1.25 ns before the next one. It
+  holds while ``tclk`` is stopped.
+* The APB ports are timed in shift against ``tclk_g0`` as it reaches the APB registers, 1.25 ns on each side.
 
 The scan cells have only an inverting output, so data inverts from cell to cell along a chain. The scan map gives each
 chain's length and the polarity of every cell, from which the tester computes the expected output. From the plan's
@@ -306,3 +448,29 @@ neighbouring flops of slice chain 5 swapped in the slice's DEF (the chain order 
 placed ``N`` instead of ``FS`` in the top's DEF (its 2,641 routed pins miss their wires), and two ``scan_in`` bits of
 slice 2 crossed in the top's netlist (chains 19 and 20 end at each other's ``scan_out`` and run through the wrong slice
 chains).
+
+What was not checked
+====================
+
+These limits of the sign-off and of the project's own checks are stated in the sign-off run's notes (run 20) and in
+the checks' own reports:
+
+* The DRC deck is run on a sample of each level's 10 um windows, about a fifth: 36 of the slice's 169 and 337 of the
+  top's 1,682. Markers of the rules that the kit's stock blocks break too (11 rules in the slice, 17 at the top) are
+  not judged. The kit has no antenna rules.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and at
+  the top it traces to the slices' pins without looking inside them. ``fakeram7_64x256`` has no layout and stands as
+  its LEF pins.
+* The SRAM has a typical view only. Its delays take twice the cells' derate, at every corner, and its power is an
+  estimate from its model plus the specification's 4 mW per SRAM accessed every cycle.
+* One set of RC rules serves every corner, so the parasitics are the same at SS, TT and FF.
+* The top is timed in sign-off with the slices as their timing models, not flat. ``make flat-timing`` times the whole
+  block flat, in function mode only, at SS and FF.
+* Logic equivalence is proved with ``scan_en`` low, and the scan outputs are not compared; the chains are checked by
+  ``make scan-shift`` (a shift through every chain with a capture between) and ``make scan-map``.
+* Power comes from zero-delay simulation, so glitch power is left out, and each slice counts with the power of its own
+  run.
+* The clock-domain crossing check searches function and capture; shift only shifts the chains. ``rst_n``,
+  ``test_mode`` and the snapshot request are listed crossings with a reason, and not verified by the check; Gray
+  coding, pulse widths and data stability are left to the bench.
+* IR drop is static, with ideal supplies at the bumps; no dynamic drop was analysed.

@@ -30,7 +30,7 @@ One slice is hardened and placed eight times in the top. The sign-off levels are
    * - tub
      - ``tub``
      - Request distributor, link merge, coordinator, registers, test clock generator, reset synchronizers
-     - 14,000; 16,430; 40,395
+     - 14,000; 16,430; 40,408
 
 Address bits 8:6 select the slice and bit 8 the row: slices 0 to 3 form the south row from west to east, slices 4 to 7
 the north row. A line address is bits 45:6 (40 bits) and the table key is bits 45:9 (37 bits), because bits 8:6 are
@@ -45,7 +45,7 @@ Placed cells by kind
 --------------------
 
 The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 30,398 + 16,430 = 259,614 cells,
-and the final layouts 8 x 40,942 + 40,395 = 367,931 placed standard cells, taps, row ends and fill left out. The
+and the final layouts 8 x 40,942 + 40,408 = 367,944 placed standard cells, taps, row ends and fill left out. The
 figures below are from ``make cell-census`` on the final databases of run 20, which also checks each class against
 every stage's report.
 
@@ -75,7 +75,7 @@ every stage's report.
      - clock tree
    * - Port buffers
      - 2,637
-     - 1,451
+     - 1,452
      - clock tree stage, one at each port
    * - Scan enable and scan-out buffers
      - 288
@@ -87,8 +87,8 @@ every stage's report.
      - global placement
    * - Design repair buffers (slew, capacitance, long wires)
      - 45
-     - 8,036
-     - detailed placement and routing
+     - 8,048
+     - detailed placement, routing and the top's last fixes
    * - Setup repair cells
      - 2,680
      - 2,779
@@ -99,7 +99,7 @@ every stage's report.
      - clock tree stage, routing and ECO
    * - Total
      - 40,942
-     - 40,395
+     - 40,408
      -
 
 The slice synthesizes over its estimate because the kit's flops have only an inverted output, and keeping every
@@ -109,7 +109,7 @@ port budgets against the slice's own cells, the clock tree, and 4,180 hold cells
 between neighbouring flops, 1,227 on the SRAMs' inputs (the macro asks for about 50 ps of hold at every corner) and
 1,168 on data paths into flops.
 
-The top grows from 16,430 synthesized cells to 40,395 mostly by hold cells (9,713) and design repair buffers (8,036):
+The top grows from 16,430 synthesized cells to 40,408 mostly by hold cells (9,713) and design repair buffers (8,048):
 
 * Hold cells: 2,162 lie on the paths from the input ports (fabric, link, APB and test), 1,540 on the scan hops
   between the top's own flops, 650 ahead of output ports and 4,367 between logic and the data inputs of flops.

@@ -215,7 +215,7 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: both levels pass a whole run on the frozen RTL with the final bench (SIGNOFF PASS, run 17). CI runs the lock, design, bench, mutant and
+Status: both levels pass a whole run on the frozen RTL with the final bench (SIGNOFF PASS, run 20). CI runs the lock, design, bench, mutant and
 coverage checks and the early checks of both levels.
 
 Project checks
@@ -233,9 +233,10 @@ unparsed report, and each has been seen to fail once on a bad input before it is
      - What it measures
      - Status
    * - flat timing
-     - Setup and hold over the whole hierarchy from each level's final netlist and parasitics, every mode and corner,
-       including every slice boundary path, and the core skew of 100 ps over the registers of both levels
-     - passes (run 18): setup +10.7 ps at SS, hold +10.3 ps at FF, skew 79.9 ps; in run 16 the SRAM clock pins
+     - Setup at SS and hold at FF over the whole hierarchy in function mode, from each level's final netlist and
+       parasitics, including every slice boundary path, and the core skew of 100 ps over the registers of both
+       levels; the other modes are timed by sign-off on each level
+     - passes (run 20): setup +10.4 ps at SS, hold +8.9 ps at FF, skew 83.0 ps; in run 16 the SRAM clock pins
        took 29 to 34 ps of its 89.1 ps past the slice registers (run 17)
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
@@ -244,14 +245,20 @@ unparsed report, and each has been seen to fail once on a bad input before it is
    * - shift IR drop
      - Static IR drop in shift mode, from the activity of random data in every chain at 1.25 times its peak, against
        each level's share in Specification, Budgets
-     - passes (run 18): slice 0.098%, top 1.132% at 1.25 times
+     - passes (run 20): slice 0.108%, top 1.115%, sum 1.223% at 1.25 times
+   * - function IR drop
+     - Static IR drop in function from the workload's gate-level activity at SS at 1.25 times, each SRAM at 4 mW, the
+       busiest slice alone from its supply pins and the top from its bumps, against each level's share and the sum
+       against 3%
+     - passes (run 20): slice 0.330%, top 1.922%, sum 2.251%; in run 19 the slice read 0.449% on the layouts of
+       run 18, before the M5 straps over its SRAMs
    * - idle power
      - Standard-cell power of the run idle over that of the run workload, leakage included, at most 15% at SS and
        at TT
-     - passes (run 18): 14.9% at SS, 11.0% at TT
+     - passes (run 20): 13.9% at SS, 10.1% at TT
    * - SLVT share
      - SLVT cells over all cells of each level, at most 35%
-     - passes (run 18): slice 1.3%, top 0.5%
+     - passes (run 20): slice 1.2%, top 0.6%
    * - floorplan
      - Slice utilization (54%), channel and margin widths (at most 12 um), strip widths, keep-outs, pin sides, macro
        orientation, chains within their partition and group, routing layers (slice to M6, top to M7)

@@ -220,3 +220,23 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - \-
      - 9,248
+   * - 20
+     - 2026-12-24
+     - tub_slice
+     - whole sign-off on the new grid (PASS)
+     - +13.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,201
+   * - 20
+     - 2026-12-24
+     - tub
+     - last fixes after leakage recovery; whole sign-off (PASS after a first FAIL on slew and a port buffer)
+     - +15.2
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 4,629 and eight slices

@@ -36,6 +36,9 @@ INSERTED = [
     ("setup repair cells", "split*", re.compile(r"^split\d+$")),
     ("setup repair cells", "remap*", re.compile(r"^remap\d+$")),
     ("hold cells", "hold*", re.compile(r"^hold\d+$")),
+    # The top's last fixes (flow/fix.tcl)
+    ("port buffers", "*_port_buffer*", re.compile(r"^\S+_port_buffer\d+$")),
+    ("design repair buffers", "slew_buffer*", re.compile(r"^slew_buffer\d+$")),
 ]
 PHYSICAL = [
     ("tap cells", re.compile(r"^(TAP)_TAPCELL_ROW_[\d_]+$")),
