@@ -12,7 +12,7 @@ Hand-off views
 ``make handoff`` writes every view of both levels into ``build/handoff``, taken from the final databases as they stand:
 it never starts the layout flow, and it fails when a view's source is missing or older than the layout it describes
 (the scan maps, the sign-off runs, the IR checks). Run ``make signoff`` first, which builds both layouts from a clean
-checkout, signs them off and runs the project's own checks; ``make handoff`` then takes about 15 minutes. Nothing
+checkout, signs them off and runs the project's own checks; ``make handoff`` then took 10 minutes on the layouts of run 20. Nothing
 under ``build/`` is committed. ``build/handoff/manifest.csv`` lists each file with its level, its contents, the
 script and sources that made it, the layout stage, the commit and whether the checkout was clean, its size and its
 SHA-256.

@@ -142,7 +142,13 @@ and notice state and the link merge's outputs, 56 flops), worth about 0.05 mW. I
 Hand-off
 ========
 
-``make handoff`` was not run on the final layouts in this run.
+``make handoff`` on the final layouts, after the top's second sign-off run (598 s):
+
+.. code-block:: text
+
+   manifest PASS: 46 files in build/handoff/manifest.csv
+   handoff PASS: 45 views of both levels in build/handoff, 1226 MB, listed in build/handoff/manifest.csv; read back:
+     2 LEF, 18 Liberty, 6 SDC, 2 levels' pins
 
 ``scripts/handoff/clocks.py`` (new) reports the clock insertion delays of the whole block, flat, in function and
 shift at SS and FF (Integration, Clocks). Its first shift session held ``scan_en`` at 1, through which OpenSTA passes
