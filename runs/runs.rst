@@ -240,3 +240,13 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 4,629 and eight slices
+   * - 21
+     - 2026-12-24
+     - both
+     - release 1.0: clean clone of 72e9a2e, make signoff with --release (PASS at both levels)
+     - +13.7, +15.2
+     - 0
+     - +8.1, +14.0
+     - 0
+     - 0
+     - as run 20
