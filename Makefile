@@ -16,7 +16,7 @@ SYNTH_NETLIST_tub_slice ?= build/tub_slice/synth.v
 SYNTH_NETLIST_tub ?= build/tub/synth.v
 
 LEVELS := tub_slice tub
-FLOW_COMMON := flow/load.tcl flow/pins.tcl
+FLOW_COMMON := flow/load.tcl flow/pins.tcl $(PNR_HOOK)
 
 .PHONY: all synth floorplan place views slice-floorplan slice-place slice-views top-floorplan top-place \
         slice-cts slice-route slice-gds slice-leakage top-cts top-route top-gds top-eco top-leakage layout images bump-table \
@@ -40,7 +40,6 @@ script_6_detail_place := flow/detail_place.tcl
 script_7_clock_tree := flow/clock_tree.tcl
 script_8_route := flow/route.tcl
 script_9_eco := flow/eco.tcl
-script_9_leakage := flow/leakage.tcl
 script_10_leakage := flow/leakage.tcl
 script_11_fix := flow/fix.tcl
 stage_script = $(or $(script_$(2)_$(1)),$(script_$(2)))
@@ -119,19 +118,19 @@ signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
 	flock build/.signoff.lock signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 endef
 
-# The slice closes at the route; the top takes its last setup repairs on the
-# extracted wires of the routed database. Both end with leakage recovery, which
+# Both levels take their last setup and hold repairs on the extracted wires of
+# the routed database. Both end with leakage recovery, which
 # writes the final files, and the top then with its last fixes on the extracted
 # wires (flow/fix.tcl), which writes them again.
-leakage_from_tub_slice := 8_route
+leakage_from_tub_slice := 9_eco
 leakage_from_tub := 9_eco
-leakage_stage_tub_slice := 9_leakage
+leakage_stage_tub_slice := 10_leakage
 leakage_stage_tub := 10_leakage
 fix_from_tub := 10_leakage
-final_stage_tub_slice := 9_leakage
+final_stage_tub_slice := 10_leakage
 final_stage_tub := 11_fix
 # The stage whose extraction final.spef is
-extracted_tub_slice := 8_route
+extracted_tub_slice := 9_eco
 extracted_tub := 11_fix
 
 # GDS: the kit's layer map, each cell's own layout, and the routed slice in the top
@@ -193,7 +192,7 @@ $(SLICE_VIEW_FILES) &: build/tub_slice/final.odb build/tub_slice/final.spef flow
 slice-cts: build/tub_slice/7_clock_tree.odb
 slice-route: build/tub_slice/8_route.odb
 slice-gds: build/tub_slice/final.gds build/tub_slice/final.png
-slice-leakage: build/tub_slice/9_leakage.odb
+slice-leakage: build/tub_slice/10_leakage.odb
 
 # Top
 top-floorplan: build/tub/2_power_grid.odb build/tub/2_power_grid.png

@@ -28,13 +28,13 @@ for {set eco_round 1} {1} {incr eco_round} {
   repair_design
   repair_timing -setup -setup_margin $eco_margin
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
   set_flow_dont_use
 
   # Delay cells on long wires can break the slew limit, which hold repair does
   # not heed. Mending the slew takes back some hold, which plain buffers restore.
   repair_design
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 
   # Only new and resized cells move; the rest stay locked while they are legalized.
   set locked {}

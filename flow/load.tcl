@@ -78,6 +78,28 @@ proc matches_any {name patterns} {
   return 0
 }
 
+# One half of a scan chain: bands of rows in turn from the given end, each band
+# walked east and west alternately
+proc snake {flops band from_top} {
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [expr {[lindex $flop 2] / $band}] $flop
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {$from_top} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set direction -increasing
+  foreach key $keys {
+    foreach flop [lsort -integer $direction -index 1 [dict get $bands $key]] {
+      lappend order [lindex $flop 0]
+    }
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $order
+}
+
 # Cells that neither repair nor placement may add. DFFHQx4 has no scan
 # twin, and the scan flops go in only by the scan swap.
 proc set_flow_dont_use {} {
@@ -114,6 +136,11 @@ proc read_checkpoint {stage {corners {}}} {
   global build_dir
   read_libraries $corners
   read_db $build_dir/$stage.odb
+  # Settings of the router in use, which plain OpenROAD lacks
+  set ::hold_repair_options {}
+  if {[info exists ::env(FLOW_HOOK)]} {
+    source $::env(FLOW_HOOK)
+  }
   read_constraints
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -20,14 +20,16 @@ report_corner_timing 8_global_route $route_corners w
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_flow_dont_use
+if {"8_route" in $hold_repair_stages} {
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+  set_flow_dont_use
 
-# Delay cells on long wires can break the slew limit, which hold repair does
-# not heed. Mending the slew takes back some hold, which plain buffers restore.
-repair_design
-repair_timing -hold -hold_margin $hold_margin
+  # Delay cells on long wires can break the slew limit, which hold repair does
+  # not heed. Mending the slew takes back some hold, which plain buffers restore.
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_route.congestion.rpt
 estimate_parasitics -global_routing

@@ -62,28 +62,6 @@ if {$total < 2 * $scan_chains} {
   error "$total scan flops are too few for $scan_chains chains"
 }
 
-# One half of a chain: bands of rows in turn from the given end, each band
-# walked east and west alternately
-proc snake {flops band from_top} {
-  set bands {}
-  foreach flop $flops {
-    dict lappend bands [expr {[lindex $flop 2] / $band}] $flop
-  }
-  set keys [lsort -integer [dict keys $bands]]
-  if {$from_top} {
-    set keys [lreverse $keys]
-  }
-  set order {}
-  set direction -increasing
-  foreach key $keys {
-    foreach flop [lsort -integer $direction -index 1 [dict get $bands $key]] {
-      lappend order [lindex $flop 0]
-    }
-    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
-  }
-  return $order
-}
-
 # Each chain runs away from the scan pins' edge on its west half and back on
 # its east half, so that both of its ends lie at that edge.
 set band [expr {round($scan_band * [$block getDbUnitsPerMicron])}]

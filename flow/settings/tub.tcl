@@ -48,6 +48,7 @@ set scan_leaf_fanout 32
 # Placement and routing
 set place_options {-routability_driven}
 set place_density 0.45
+set tie_run_pins 16
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -67,7 +68,13 @@ set setup_margin 10
 # own extraction (runs 13 and 14).
 set eco_setup_margin 35
 set eco_rounds 5
-set hold_margin 10
+# Hold is repaired after the tree and again on the extracted wires of the
+# last repairs, each time up to the margin and only where an end misses it.
+# Padding every end on estimates at each stage had cost over 4,000 cells a
+# level (run 20). The margin covers the flow's difference from sign-off, which
+# read hold 0.8 ps worse in the slice and 2.3 ps better in the top (run 20).
+set hold_repair_stages {7_clock_tree 9_eco}
+set hold_margin 3
 
 # Routing
 set route_corners {slow fast}

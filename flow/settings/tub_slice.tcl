@@ -8,7 +8,9 @@ set macro_masters {fakeram7_64x256}
 set dont_touch_cells {*clock_mux.* *.u_icg}
 set utilization 0.54
 set core_margin 0.54
-set macro_edge_gap 3.0
+# The SRAMs stand 6 um in from the east and west edges, so that the rows
+# beside them hold the buffers of the pins that face them.
+set macro_edge_gap 6.0
 set macro_halo {3.0 2.0}
 # Checkerboard taps 25 um apart keep every cell within 13 um of one (the kit allows 30)
 set tap_distance 25
@@ -45,6 +47,7 @@ set scan_leaf_fanout 32
 # Placement and routing
 set place_options {}
 set place_density 0.62
+set tie_run_pins 16
 set min_routing_layer M2
 set max_routing_layer M6
 
@@ -60,8 +63,13 @@ set clock_max_skew 40
 set late_clock_masters {fakeram7_64x256}
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 10
-# Flat timing reads hold inside the slice a few ps worse than the slice alone.
-set hold_margin 10
+# Hold is repaired after the tree and again on the extracted wires of the
+# last repairs, each time up to the margin and only where an end misses it.
+# Padding every end on estimates at each stage had cost over 4,000 cells a
+# level (run 20). The margin covers the flow's difference from sign-off, which
+# read hold 0.8 ps worse in the slice and 2.3 ps better in the top (run 20).
+set hold_repair_stages {7_clock_tree 9_eco}
+set hold_margin 3
 
 # Routing
 set route_corners {slow fast}
@@ -73,8 +81,8 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 set route_time_limit 2400
 set route_rounds 3
 
-# Leakage recovery on the routed slice, down to the repair margin
-set leakage_from 8_route
-set leakage_stage 9_leakage
+# Leakage recovery after the last repairs, down to the repair margin
+set leakage_from 9_eco
+set leakage_stage 10_leakage
 set leakage_setup_margin 10
 set leakage_max_slew 200
