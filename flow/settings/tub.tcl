@@ -65,8 +65,10 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set setup_margin 10
 # The routed top's last repairs aim higher, in up to five rounds: sign-off read
 # the host register's paths to the west slices 9 to 21 ps worse than the flow's
-# own extraction (runs 13 and 14).
-set eco_setup_margin 35
+# own extraction (runs 13 and 14), and the link merge's long response paths,
+# chains of small inverters since the crosstalk cures went, 37 ps worse
+# (run 23).
+set eco_setup_margin 55
 set eco_rounds 5
 # Hold is repaired after the tree and again on the extracted wires of the
 # last repairs, each time up to the margin and only where an end misses it.
@@ -84,9 +86,9 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 set route_time_limit 2400
 set route_rounds 3
 
-# Leakage recovery after the ECO. Cells keep 30 ps of setup slack, since
-# sign-off reads some paths across the die up to 21 ps worse than the flow.
+# Leakage recovery after the ECO. Cells keep 50 ps of setup slack, since
+# sign-off reads some paths across the die up to 37 ps worse than the flow.
 set leakage_from 9_eco
 set leakage_stage 10_leakage
-set leakage_setup_margin 30
+set leakage_setup_margin 50
 set leakage_max_slew 200
