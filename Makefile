@@ -434,13 +434,15 @@ define placement_estimate
   || { tail -20 $(CHECKS)/flat_timing/estimate/$(1).log; echo "flat-timing FAIL: no estimate for $(1)"; false; }; }
 endef
 
-# Flat timing of the hierarchy in func mode: routed parasitics once both levels
-# have them, else placement estimates written from each level's placed DEF
+flat_timing_routed = --top-netlist build/tub/final.v --slice-netlist build/tub_slice/final.v \
+  --top-spef build/tub/final.spef --slice-spef build/tub_slice/final.spef --parasitics routed
+
+# Flat timing of the hierarchy in func, shift and capture modes: routed
+# parasitics once both levels have them, else placement estimates written from
+# each level's placed DEF
 flat-timing:
 	@if [ -f build/tub/final.spef ] && [ -f build/tub_slice/final.spef ]; then \
-	  python3 scripts/flat_timing.py --top-netlist build/tub/final.v --slice-netlist build/tub_slice/final.v \
-	    --top-spef build/tub/final.spef --slice-spef build/tub_slice/final.spef --parasitics routed \
-	    --work $(CHECKS)/flat_timing; \
+	  python3 scripts/flat_timing.py $(flat_timing_routed) --work $(CHECKS)/flat_timing; \
 	else \
 	  $(call placement_estimate,tub_slice) && $(call placement_estimate,tub) && \
 	  python3 scripts/flat_timing.py --top-netlist $(CHECKS)/flat_timing/estimate/tub.v \
@@ -448,16 +450,35 @@ flat-timing:
 	    --slice-spef $(CHECKS)/flat_timing/estimate/tub_slice.spef --parasitics placement --work $(CHECKS)/flat_timing; \
 	fi
 
+# One bad constraint file a mode, each timed in its own mode alone
 flat-timing-bad:
 	@mkdir -p $(CHECKS)
-	@if python3 scripts/flat_timing.py --top-netlist build/tub/final.v --slice-netlist build/tub_slice/final.v \
-	    --top-spef build/tub/final.spef --slice-spef build/tub_slice/final.spef --parasitics routed \
+	@if python3 scripts/flat_timing.py $(flat_timing_routed) --modes func \
 	    --sdc tests/cases/flat_timing/tub_func_uncertainty.sdc --work $(CHECKS)/flat_timing_bad \
 	    > $(CHECKS)/flat_timing_bad.log 2>&1; then \
 	  cat $(CHECKS)/flat_timing_bad.log; echo "flat-timing passed 600 ps of setup uncertainty"; exit 1; \
 	fi; \
 	grep -q 'missed: setup' $(CHECKS)/flat_timing_bad.log || { cat $(CHECKS)/flat_timing_bad.log; exit 1; }; \
-	tail -1 $(CHECKS)/flat_timing_bad.log; echo "flat-timing refused 600 ps of setup uncertainty, as it must"
+	grep '^flat-timing FAIL: func' $(CHECKS)/flat_timing_bad.log; \
+	echo "flat-timing refused 600 ps of setup uncertainty, as it must"
+	@if python3 scripts/flat_timing.py $(flat_timing_routed) --modes shift \
+	    --shift-sdc tests/cases/flat_timing/tub_shift_group_phase.sdc --work $(CHECKS)/flat_timing_bad_shift \
+	    > $(CHECKS)/flat_timing_bad_shift.log 2>&1; then \
+	  cat $(CHECKS)/flat_timing_bad_shift.log; echo "flat-timing passed tclk_g1 half a tclk period late"; exit 1; \
+	fi; \
+	grep -q '^flat-timing FAIL: shift, .*missed: setup at SS' $(CHECKS)/flat_timing_bad_shift.log \
+	  || { cat $(CHECKS)/flat_timing_bad_shift.log; exit 1; }; \
+	grep '^flat-timing FAIL: shift' $(CHECKS)/flat_timing_bad_shift.log; \
+	echo "flat-timing refused tclk_g1 half a tclk period late, as it must"
+	@if python3 scripts/flat_timing.py $(flat_timing_routed) --modes capture \
+	    --capture-sdc tests/cases/flat_timing/tub_capture_hold_uncertainty.sdc --work $(CHECKS)/flat_timing_bad_capture \
+	    > $(CHECKS)/flat_timing_bad_capture.log 2>&1; then \
+	  cat $(CHECKS)/flat_timing_bad_capture.log; echo "flat-timing passed 400 ps of hold uncertainty in capture"; exit 1; \
+	fi; \
+	grep -q '^flat-timing FAIL: capture, .*missed: hold at SS, hold at FF' $(CHECKS)/flat_timing_bad_capture.log \
+	  || { cat $(CHECKS)/flat_timing_bad_capture.log; exit 1; }; \
+	grep '^flat-timing FAIL: capture' $(CHECKS)/flat_timing_bad_capture.log; \
+	echo "flat-timing refused 400 ps of hold uncertainty in capture, as it must"
 
 # Idle against full-load power, from gate-level runs of the testbench
 idle-power:
