@@ -141,7 +141,8 @@ if {$level eq "tub_slice"} {
     [format "%.1f%% of a %.2f x %.2f um core, target %.0f%% within 2 points" $percent [um [$core dx]] [um [$core dy]] [expr {100 * $utilization}]]
   verdict [expr {abs($utilization - 0.54) < 1e-6}] utilization_setting "the flow aims at [expr {100 * $utilization}]%, the specification at 54%"
 
-  # SRAMs: along the south edge, pin edges facing each other, a few um off the west and east edges
+  # SRAMs: along the south edge, pin edges facing each other, 5 to 8 um off the west and east edges, so that the
+  # rows beside them hold the buffers of the edge pins that face them
   set placed {}
   foreach inst $macros {
     set box [$inst getBBox]
@@ -161,7 +162,7 @@ if {$level eq "tub_slice"} {
     set east_gap [um [expr {[$die xMax] - [$east_box xMax]}]]
     set south_gap [um [expr {[$west_box yMin] - [$core yMin]}]]
     set ok [expr {$west_side eq "east" && $east_side eq "west"
-                  && $west_gap >= 1.0 && $west_gap <= 6.0 && $east_gap >= 1.0 && $east_gap <= 6.0
+                  && $west_gap >= 5.0 && $west_gap <= 8.0 && $east_gap >= 5.0 && $east_gap <= 8.0
                   && abs([$west_box yMin] - [$east_box yMin]) == 0 && $south_gap <= 1.0}]
     set detail [format "%s %s pins %s, %s %s pins %s, %.2f and %.2f um off the west and east edges, %.2f um above the core's south edge" \
       [$west_macro getName] [$west_macro getOrient] $west_side [$east_macro getName] [$east_macro getOrient] $east_side \
