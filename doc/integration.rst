@@ -465,7 +465,9 @@ the checks' own reports:
   estimate from its model plus the specification's 4 mW per SRAM accessed every cycle.
 * One set of RC rules serves every corner, so the parasitics are the same at SS, TT and FF.
 * The top is timed in sign-off with the slices as their timing models, not flat. ``make flat-timing`` times the whole
-  block flat, in function mode only, at SS and FF.
+  block flat in function, shift and capture, with the top's constraints of each mode: setup at SS, hold at SS and
+  FF, and the core skew in function only. In shift OpenSTA passes no edge through a clock gate whose test enable is
+  held high, so the check sets those enables to don't care, which also times the gates' enables in shift.
 * Logic equivalence is proved with ``scan_en`` low, and the scan outputs are not compared; the chains are checked by
   ``make scan-shift`` (a shift through every chain with a capture between) and ``make scan-map``.
 * Power comes from zero-delay simulation, so glitch power is left out, and each slice counts with the power of its own

@@ -26,11 +26,11 @@ One slice is hardened and placed eight times in the top. The sign-off levels are
    * - tub_slice
      - ``tub_slice``, eight instances ``u_slice0`` to ``u_slice7``
      - Write-set table, two SRAMs, ownership-request engine, snoop responder, commit sequencer, stream and egress hops
-     - 24,000; 30,398; 40,942
+     - 24,000; 30,398; 38,141
    * - tub
      - ``tub``
      - Request distributor, link merge, coordinator, registers, test clock generator, reset synchronizers
-     - 14,000; 16,430; 40,408
+     - 14,000; 16,430; 25,524
 
 Address bits 8:6 select the slice and bit 8 the row: slices 0 to 3 form the south row from west to east, slices 4 to 7
 the north row. A line address is bits 45:6 (40 bits) and the table key is bits 45:9 (37 bits), because bits 8:6 are
@@ -45,86 +45,122 @@ Placed cells by kind
 --------------------
 
 The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 30,398 + 16,430 = 259,614 cells,
-and the final layouts 8 x 40,942 + 40,408 = 367,944 placed standard cells, taps, row ends and fill left out. The
-figures below are from ``make cell-census`` on the final databases of run 20, which also checks each class against
-every stage's report.
+and the final layouts 8 x 38,141 + 25,524 = 330,652 placed standard cells, taps, row ends and fill left out. The
+figures below are from ``make cell-census`` on the final databases of run 23, which also checks each class against
+every stage's report. Release 1.0 (run 20) is given beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 34 12 12 12 12 18
 
    * - Kind
      - tub_slice
+     - release 1.0
      - tub
+     - release 1.0
      - Added by
    * - Logic from synthesis
+     - 21,551
      - 21,465
+     - 11,532
      - 11,694
-     - synthesis (439 and 34 cells removed by the layout)
+     - synthesis (the layout removes or rebuilds a few)
    * - Scan flops, and flops outside the chains
      - 7,522 and 0
+     - 7,522 and 0
+     - 4,500 and 6
      - 4,500 and 6
      - synthesis, then the scan swap
    * - Clock gates
      - 972
+     - 972
+     - 195
      - 195
      - synthesis, from the enables, and the RTL's gates
    * - Clock tree buffers
+     - 1,190
      - 1,133
+     - 551
      - 553
      - clock tree
    * - Port buffers
+     - 2,633
      - 2,637
+     - 1,476
      - 1,452
      - clock tree stage, one at each port
    * - Scan enable and scan-out buffers
+     - 287
      - 288
+     - 154
      - 135
      - scan stitch
    * - Tie cells
      - 20
+     - 20
+     - 119
      - 1,333
      - global placement
    * - Design repair buffers (slew, capacitance, long wires)
+     - 8
      - 45
+     - 279
      - 8,048
-     - detailed placement, routing and the top's last fixes
+     - placement, routing and the top's last fixes
    * - Setup repair cells
+     - 2,716
      - 2,680
+     - 4,292
      - 2,779
      - global placement and later
    * - Hold cells
+     - 1,242
      - 4,180
+     - 2,420
      - 9,713
-     - clock tree stage, routing and ECO
+     - clock tree stage and ECO
    * - Total
+     - 38,141
      - 40,942
+     - 25,524
      - 40,408
      -
+   * - Standard-cell area (um2)
+     - 5,909.7
+     - 6,089.1
+     - 3,496.9
+     - 4,629.1
+     -
 
-The slice synthesizes over its estimate because the kit's flops have only an inverted output, and keeping every
-register at its RTL polarity costs about one inverter a flop, and because the four data-lane message slots add about
-2,100 flops that the plan did not count (runs 01 and 02). Its layout adds 10,544 cells: the port buffers that hold the
-port budgets against the slice's own cells, the clock tree, and 4,180 hold cells, of which 1,553 lie on scan hops
-between neighbouring flops, 1,227 on the SRAMs' inputs (the macro asks for about 50 ps of hold at every corner) and
-1,168 on data paths into flops.
+Three causes had made release 1.0's layouts large, and each was removed in the flow (run 23):
 
-The top grows from 16,430 synthesized cells to 40,408 mostly by hold cells (9,713) and design repair buffers (8,048):
+* Hold was padded on estimates at every stage. The router's hold repair aims some 5 ps past its margin and pads every
+  end that meets it narrowly, and it ran after the clock tree, again on global routes and again in the ECO. Hold is now
+  repaired after the tree and then on extracted wires in an ECO stage of each level, both times only at ends that
+  miss the margin and up to the margin itself (3 ps). Setup repair on global routes adds no hold cells, since hold
+  read there differed from the extracted wires' by up to 90 ps at the top. The margin is the flow's difference from
+  sign-off: sign-off read hold 0.8 ps worse than the flow in the slice and 2.3 ps better in the top on release 1.0,
+  and 0.7 ps worse in the slice and 1.5 ps worse in the top on these layouts.
+* Scan chains were stitched by location before the tree, so neighbours often hung on different clock leaves. They are
+  now stitched again by clock leaf after the tree, each chain keeping its flops and both ends: leaf changes along a
+  chain fell from 217 to 714 to 48 to 198, and hold cells on scan hops from 1,553 to 88 in the slice and from 1,540 to
+  37 in the top.
+* At the top, the router's own crosstalk cures buffered 6,057 nets into and over the slices, a rule that no limit and
+  no sign-off check asks for. They are turned off. The unused egress inputs of slices 0 and 4 now share one tie cell
+  per run of 16 neighbouring pins, and the tie nets are kept from repair, which had split them again.
 
-* Hold cells: 2,162 lie on the paths from the input ports (fabric, link, APB and test), 1,540 on the scan hops
-  between the top's own flops, 650 ahead of output ports and 4,367 between logic and the data inputs of flops.
-  3,421 were added after the clock tree, 5,554 at routing, where hold is repaired on global-route estimates, and 738
-  in the ECO on extracted wires. A re-timing of run 18's layout gave the fabric-input paths 34 to 62 ps of hold slack
-  (run 19), so many of the cells added at routing are not needed there. Repairing hold only on extracted wires in the
-  ECO stage, and stitching the top's chains by clock leaf, would reduce this class; neither has been run.
-* Design repair buffers: nearly all (6,945) come from the routing stage's repair of slew and capacitance on nets that
-  run 50 to 110 um between the distributor, the slices and the link merge (on run 18's layout the stream to slices 0
-  and 4 alone took about 2,400). The router buffers them by a rule of its own that no constraint asks for; stronger drivers on those nets or
-  a repair limited to the constraints' own limits would reduce the class.
-* Tie cells: 1,302 of the 1,333 hold the unused egress inputs of slices 0 and 4, one a pin. One tie cell for a group
-  of neighbouring pins would remove most of them.
+The top's largest class is now the setup repair cells (4,292), mostly buffers that timing-driven placement and the
+repairs put on the long nets between the distributor, the slices and the link merge. Its hold cells lie mostly on the
+fabric and link inputs (1,647), which the flow repairs against an earliest arrival 40 ps ahead of the budget's:
+flat timing counts those budgets from the mean clock arrival over the registers of both levels, about 33 ps ahead of
+the top's own mean, and the top's repair without that margin left 20 link inputs 9.5 ps short there (run 15).
 
-Neither the function nor the chains are padded or cut to change these counts.
+The slice stays 141 cells over the 38,000 that it aimed at. Its remaining hold cells serve the SRAMs' write data
+(865, the macro asks for about 50 ps of hold at every corner). The write data has over 600 ps of setup slack at the
+SRAM, but its address and chip enable have only 16 to 36 ps, so the macro's clock cannot be moved earlier to take
+the hold. The setup repair cells (2,716) come from timing-driven placement on the paths that meet the slice's port
+budgets, and every port keeps its buffer (2,633), which sign-off asks for. Neither the function nor the chains are
+padded or cut to change these counts.
 
 Slice units
 -----------
@@ -816,9 +852,11 @@ Slice outline
      - near square, rows of 0.27 um
 
 The two macros sit along the slice's outer edge (south in the south row) with their pin edges facing each other
-across a data column that holds the write and read data registers. They keep a few microns off the west and east
-edges. The table entries spread over the rest, with the snoop address register and the hit vector register near the
-middle. The slice routes M1 to M6, with power straps on M5 and M6 and supply pins on M6.
+across a data column that holds the write and read data registers. They stand 6 um off the west and east edges, so
+that rows beside them hold the output buffers of the edge pins that face them: with 3 um there were no rows, and 431
+output buffers stood up to 53 um from their pins. The table entries spread over the rest, with the snoop address
+register and the hit vector register near the middle. The slice routes M1 to M6, with power straps on M5 and M6 and
+supply pins on M6.
 
 The stream and egress pins, about 1,210 on each of the west and east edges (558 stream and 648 egress bits), sit at
 equal heights on both edges, spread over the whole edge on the horizontal layers M4 (48 nm pitch) and M6 (64 nm). Over
@@ -997,8 +1035,8 @@ Synthesis and repair still leave LVT and SLVT cells on paths that no longer need
 the final wires change which paths are critical. The last stage of each level therefore moves every cell with
 setup slack to spare to the next higher threshold voltage (SLVT to LVT, then LVT to RVT) on the routed database. The
 cells of the three flavours share their footprint and pins, so no wire moves. A swap stands only if the cell keeps
-the level's setup margin at the slow corner (10 ps in the slice, 30 ps at the top, where sign-off reads some paths
-across the die up to 21 ps worse than the flow), keeps its hold margin at the fast corner and keeps its output slew
+the level's setup margin at the slow corner (10 ps in the slice, 50 ps at the top, where sign-off read the link
+merge's long response paths up to 37 ps worse than the flow in run 23), keeps its hold margin at the fast corner and keeps its output slew
 under 200 ps. The clock tree, the clock gates, the clock mux and the drivers of output ports keep their cells. The
 slice is swapped before its timing views are written, so the top is laid out against the slice as it is signed
 off.
@@ -1006,9 +1044,9 @@ off.
 The top then has one more stage on its extracted wires (``flow/fix.tcl``), which fails if any slew, capacitance or
 fanout violator is left. It gives a buffer of its own to an input port that still drives logic straight (the port
 buffering passes over a port whose loads include a clock gate's enable, since the gates are kept untouched), and it
-buffers a slice-to-slice net whose receiving slice pin is over its slew limit, next to the driving slice's pin: the
-weak driver lies inside the slice, and a buffer's input takes a slew that the slice's input pin does not. On the
-layouts of run 20 that was ``lnk_h2d_req_valid`` and bits 134 and 184 of the egress data lane into slices 1 to 3 and
-5 to 7 (13 buffers). The slice's own output buffers for those two bits sit away from their pins; placing every
-output buffer of the slice at its pin would remove the cause.
+buffers a slice-to-slice net whose receiving slice pin is over its slew limit, next to the driving slice's pin. On
+the layouts of run 20 that was ``lnk_h2d_req_valid`` and bits 134 and 184 of the egress data lane into slices 1 to 3
+and 5 to 7 (13 buffers), whose output buffers stood inside the slice away from their pins. Since run 23 every output
+buffer of the slice starts at its pin and stays within 3.3 um of it, and the stage adds only the buffer of
+``lnk_h2d_req_valid``.
 

@@ -233,11 +233,11 @@ unparsed report, and each has been seen to fail once on a bad input before it is
      - What it measures
      - Status
    * - flat timing
-     - Setup at SS and hold at FF over the whole hierarchy in function mode, from each level's final netlist and
-       parasitics, including every slice boundary path, and the core skew of 100 ps over the registers of both
-       levels; the other modes are timed by sign-off on each level
-     - passes (run 20): setup +10.4 ps at SS, hold +8.9 ps at FF, skew 83.0 ps; in run 16 the SRAM clock pins
-       took 29 to 34 ps of its 89.1 ps past the slice registers (run 17)
+     - Setup at SS and hold at SS and FF over the whole hierarchy in function, shift and capture, from each level's
+       final netlist and parasitics and the top's constraints of the mode, including every slice boundary path, and
+       the core skew of 100 ps over the registers of both levels in function
+     - passes (run 23): function setup +10.6 ps at SS, hold +3.0 ps at FF, skew 77.9 ps; shift +964.5 ps, +20.0 ps
+       and +3.0 ps; capture +10.6 ps, +20.0 ps and +3.0 ps. Release 1.0 passed as well in every mode (run 22)
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
        shift simulation above)

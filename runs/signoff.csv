@@ -7,19 +7,19 @@ tub,bench_one_row_lines_per_kcycle,1000
 tub,bench_single_slice_lines_per_kcycle,399
 tub,bench_steady_begin_ns,934
 tub,bench_steady_end_ns,6805
-tub,cell_area_um2,4629.11
+tub,cell_area_um2,3496.9
 tub,core_area_um2,163852
 tub,die_area_um2,164780
-tub,excepted_endpoints,11588
+tub,excepted_endpoints,11500
 tub,exceptions,25
-tub,hold_slack_ns,0.013954
+tub,hold_slack_ns,0.001571
 tub,max_delays_ns,11.176
 tub,period_ns,1.176
-tub,power_mw,94.4475
-tub,setup_slack_ns,0.015209
+tub,power_mw,94.3289
+tub,setup_slack_ns,0.012947
 tub,synth_cells,16430
 tub,timed_endpoints,58658
-tub,wire_length_um,639646
+tub,wire_length_um,606039
 tub_slice,bench_cycles,9186
 tub_slice,bench_drain_lines_per_kcycle,1000
 tub_slice,bench_fill_lines_per_kcycle,1000
@@ -28,15 +28,15 @@ tub_slice,bench_one_row_lines_per_kcycle,1000
 tub_slice,bench_single_slice_lines_per_kcycle,399
 tub_slice,bench_steady_begin_ns,934
 tub_slice,bench_steady_end_ns,6805
-tub_slice,cell_area_um2,6089.12
+tub_slice,cell_area_um2,5909.74
 tub_slice,core_area_um2,15518.7
 tub_slice,die_area_um2,15789
 tub_slice,excepted_endpoints,0
 tub_slice,exceptions,4
-tub_slice,hold_slack_ns,0.008107
+tub_slice,hold_slack_ns,0.002472
 tub_slice,period_ns,1.176
-tub_slice,power_mw,10.8191
-tub_slice,setup_slack_ns,0.013749
+tub_slice,power_mw,10.8721
+tub_slice,setup_slack_ns,0.011033
 tub_slice,synth_cells,30398
 tub_slice,timed_endpoints,53418
-tub_slice,wire_length_um,467969
+tub_slice,wire_length_um,426114
