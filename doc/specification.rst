@@ -140,7 +140,7 @@ Three causes had made release 1.0's layouts large, and each was removed in the f
   miss the margin and up to the margin itself (3 ps). Setup repair on global routes adds no hold cells, since hold
   read there differed from the extracted wires' by up to 90 ps at the top. The margin is the flow's difference from
   sign-off: sign-off read hold 0.8 ps worse than the flow in the slice and 2.3 ps better in the top on release 1.0,
-  and 0.7 ps worse in the slice and 1.5 ps worse in the top on these layouts.
+  and 0.5 ps worse in the slice and 1.5 ps worse in the top on these layouts.
 * Scan chains were stitched by location before the tree, so neighbours often hung on different clock leaves. They are
   now stitched again by clock leaf after the tree, each chain keeping its flops and both ends: leaf changes along a
   chain fell from 217 to 714 to 48 to 198, and hold cells on scan hops from 1,553 to 88 in the slice and from 1,540 to

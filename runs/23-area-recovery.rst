@@ -123,3 +123,88 @@ Attempt d is the result. Its cells by class against release 1.0 are in Specifica
      - 5,909.7
      - 4,629.1
      - 3,496.9
+
+Sign-off
+========
+
+``make signoff SIGNOFF_JOBS=8`` with ``--record`` on attempt d (commit ``4e2ff2f``) rebuilt nothing, ran the whole
+sign-off of both levels and ``make checks`` beside them, and passed in 83 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS tub_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tub: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat-timing PASS: func, setup 10.6 ps at SS, hold 3.0 ps at FF, core clock skew 77.9 ps at SS over 64625 registers
+   flat-timing PASS: shift, setup 964.5 ps at SS, hold 20.0 ps at SS, hold 3.0 ps at FF
+   flat-timing PASS: capture, setup 10.6 ps at SS, hold 20.0 ps at SS, hold 3.0 ps at FF
+   idle-power PASS: idle standard-cell power is 13.4% of full load at SS (limit 15%, leakage included), 10.1% at TT
+   function-ir PASS: tub_slice 0.342% (VDD, limit 0.4%), tub 1.749% (VSS, limit 2.0%); sum 2.091% (limit 3.0%)
+   shift-ir PASS: tub_slice 0.051% (VSS, limit 0.4%), tub 0.925% (VDD, limit 2.0%); sum 0.976% (limit 3.0%)
+
+The scan shift, scan map, reset X and SLVT share checks passed, and the four equivalence proofs of the routed
+netlists ended EQUIVALENT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Figure
+     - tub_slice, 1.0
+     - tub_slice, run 23
+     - tub, 1.0
+     - tub, run 23
+   * - Setup slack at SS (ps)
+     - +13.7
+     - +11.0
+     - +15.2
+     - +12.9
+   * - Hold slack (ps)
+     - +8.1
+     - +2.5
+     - +14.0
+     - +1.6
+   * - Full-load power in sign-off (mW)
+     - 10.82
+     - 10.87
+     - 94.45
+     - 94.33
+
+Both levels together, from ``idle-power`` at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure at SS
+     - Release 1.0 (run 20)
+     - Run 23
+   * - Idle over full load
+     - 13.9%
+     - 13.4%
+   * - Leakage at idle, with the SRAMs' (mW)
+     - 3.758
+     - 3.567
+   * - Clock network at idle (mW)
+     - 2.841
+     - 2.997
+   * - Standard cells at idle (mW)
+     - 5.360
+     - 5.184
+   * - Standard cells at full load (mW)
+     - 38.676
+     - 38.589
+
+Hold margins are now thin by design: the flow repairs to 3 ps, and sign-off read 0.5 ps less in the slice and
+1.5 ps less in the top. The slice's clock network grew by 57 leaf buffers with the SRAMs moved in, which cost more at
+idle than the hold cells saved, and the slice's power in sign-off rose by 0.05 mW.
+
+Not checked, or open
+====================
+
+- The slice misses its aim of 38,000 cells by 141. Its remaining hold cells sit on the SRAMs' write data, whose
+  address and chip enable leave no setup slack to move the macro's clock, and the rest is port buffers and setup
+  repair (Specification, Placed cells by kind).
+- The layout stages rerun when the DEF that they read changes. A change held only in the database, such as the tie
+  nets' dont_touch, did not trigger the next stage in an incremental build and needed its stamps removed by hand. A
+  clean build runs every stage.
+- ``make handoff`` was not run on these layouts, so Integration's clock insertion table still gives run 20's figures.

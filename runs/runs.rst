@@ -250,3 +250,33 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - as run 20
+   * - 22
+     - 2026-12-25
+     - both
+     - flat timing in shift and capture on release 1.0's layouts (PASS in every mode)
+     - +10.4, shift +980.6
+     - 0
+     - +8.9
+     - \-
+     - \-
+     - as run 20
+   * - 23
+     - 2026-12-25
+     - tub_slice
+     - area recovery, attempt d; whole sign-off (PASS)
+     - +11.0
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 9,022
+   * - 23
+     - 2026-12-25
+     - tub
+     - area recovery, attempt d; whole sign-off (PASS after attempt c missed setup by 14.6 ps)
+     - +12.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 3,497 and eight slices
