@@ -12,7 +12,7 @@ Hand-off views
 ``make handoff`` writes every view of both levels into ``build/handoff``, taken from the final databases as they stand:
 it never starts the layout flow, and it fails when a view's source is missing or older than the layout it describes
 (the scan maps, the sign-off runs, the IR checks). Run ``make signoff`` first, which builds both layouts from a clean
-checkout, signs them off and runs the project's own checks; ``make handoff`` then took 10 minutes on the layouts of run 20. Nothing
+checkout, signs them off and runs the project's own checks; ``make handoff`` then took 11 minutes on the layouts of run 23. Nothing
 under ``build/`` is committed. ``build/handoff/manifest.csv`` lists each file with its level, its contents, the
 script and sources that made it, the layout stage, the commit and whether the checkout was clean, its size and its
 SHA-256.
@@ -118,7 +118,7 @@ checks feed the mesh at exactly those points (``signoff/tub_bumps.toml``, made b
 DEF: 72 VDD and 66 VSS bumps, five points on the strap under each pad). Fewer or coarser bumps raise the top's drop at
 once: fed at one bump a rail, the top's drop in function reads over 190%.
 
-Static IR drop on the final layouts of run 20, at SS, at 1.25 times peak power, each level against its share of the
+Static IR drop on the final layouts of run 23, at SS, at 1.25 times peak power, each level against its share of the
 specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir`` with random data in every chain):
 
 .. list-table::
@@ -130,15 +130,15 @@ specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir
      - ``tub`` (share 2.0%)
      - Sum (limit 3%)
    * - Function
-     - 0.330% (VSS)
-     - 1.922% (VSS, at a link merge register)
-     - 2.251%
+     - 0.342% (VDD)
+     - 1.749% (VSS, at an output port's buffer)
+     - 2.091%
    * - Shift
-     - 0.108%
-     - 1.115%
-     - 1.223%
+     - 0.051%
+     - 0.925%
+     - 0.976%
 
-The slice is drawn alone from its supply pins, at the power of the busiest slice in the workload (12.02 mW with its
+The slice is drawn alone from its supply pins, at the power of the busiest slice in the workload (12.10 mW with its
 SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
 
 Each figure is a static drop with ideal supplies at the bumps. The chip's drop from its supply to the bumps is not
@@ -152,7 +152,7 @@ builds its own clock tree from each clock pin. The port budgets count from each 
 registers (Specification, Budgets), so the chip balances its own registers on a port path against that arrival; the
 timing models carry the insertion delays in their arcs. For planning the chip's clocks and the tester, ``make handoff`` writes the insertion
 delays of the whole block, flat, with both levels' netlists and routed parasitics, to ``tub_clocks.txt``. From the
-final layouts of run 20 (early and late arrivals under the constraints' derates, in ps from the clock's edge at its
+final layouts of run 23 (early and late arrivals under the constraints' derates, in ps from the clock's edge at its
 pin):
 
 .. list-table::
@@ -167,43 +167,43 @@ pin):
    * - ``clk``
      - func
      - 64,625 registers of both levels and the 16 SRAMs
-     - 472.8 to 639.1
-     - 272.8 to 379.1
+     - 473.0 to 635.6
+     - 276.2 to 378.6
    * - ``pclk``
      - func
      - 71 APB registers of the top
-     - 123.4 to 146.6
-     - 65.0 to 77.0
+     - 110.7 to 134.9
+     - 57.3 to 71.5
    * - ``tclk_g0``
      - shift
      - top and slices 0 and 6 (19,477 registers, 4 SRAMs)
-     - 544.5 to 716.7
-     - 312.7 to 416.1
+     - 526.1 to 688.9
+     - 300.0 to 407.5
    * - ``tclk_g0``, APB branch
      - shift
      - the 71 APB registers
-     - 588.3 to 677.3
-     - 346.5 to 396.7
+     - 577.9 to 665.8
+     - 338.5 to 389.7
    * - ``tclk_g1``
      - shift
      - slices 1 and 7 (15,044 registers, 4 SRAMs)
-     - 535.7 to 697.1
-     - 312.3 to 403.1
+     - 524.1 to 694.4
+     - 299.0 to 400.7
    * - ``tclk_g2``
      - shift
      - slices 2 and 4
-     - 551.9 to 711.8
-     - 323.8 to 418.2
+     - 529.3 to 690.4
+     - 302.6 to 400.2
    * - ``tclk_g3``
      - shift
      - slices 3 and 5
-     - 547.1 to 707.8
-     - 318.7 to 411.8
+     - 529.1 to 693.8
+     - 305.8 to 403.3
    * - ``tclk``
      - both
      - the two flops of the test clock counter
-     - 653.7 to 736.0
-     - 385.4 to 432.3
+     - 643.2 to 725.9
+     - 379.1 to 426.0
 
 The core clock reaches every register of the block within the specification's 100 ps of skew at both corners
 (``make flat-timing``). ``tclk`` alone clocks the two flops of the test clock counter; the registers of the four test
@@ -452,7 +452,7 @@ chains).
 What was not checked
 ====================
 
-These limits of the sign-off and of the project's own checks are stated in the sign-off run's notes (run 20) and in
+These limits of the sign-off and of the project's own checks are stated in the sign-off run's notes (runs 20 and 23) and in
 the checks' own reports:
 
 * The DRC deck is run on a sample of each level's 10 um windows, about a fifth: 36 of the slice's 169 and 337 of the

@@ -207,4 +207,5 @@ Not checked, or open
 - The layout stages rerun when the DEF that they read changes. A change held only in the database, such as the tie
   nets' dont_touch, did not trigger the next stage in an incremental build and needed its stamps removed by hand. A
   clean build runs every stage.
-- ``make handoff`` was not run on these layouts, so Integration's clock insertion table still gives run 20's figures.
+- ``make handoff`` passed on these layouts afterwards (45 views, every one read back, in 11 minutes), and
+  Integration's clock insertion and IR tables give its figures.
