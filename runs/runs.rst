@@ -280,3 +280,13 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 3,497 and eight slices
+   * - 24
+     - 2026-12-25
+     - both
+     - release 1.1: clean clone of d7b93b2, make signoff with --release (PASS at both levels)
+     - +11.0, +12.9
+     - 0
+     - +2.5, +1.6
+     - 0
+     - 0
+     - as run 23
