@@ -1,5 +1,5 @@
 // Line data of one slice: two macros on one address, the write data register and a
-// queue of five data-lane messages. The port takes a line write first, then a snoop
+// queue of six data-lane messages. The port takes a line write first, then a snoop
 // read, then a write-back read. A read reserves its message slot when it starts, and
 // the slot is filled from the macros in the next cycle.
 module tub_data_store
@@ -37,9 +37,10 @@ module tub_data_store
   output logic [LINE_BITS-1:0]  data_line
 );
 
-  // Five messages cover the data lane's round trip from request to grant, about ten
-  // cycles in column 3, at half a line per cycle, the most that one slice writes back.
-  localparam int MESSAGES = 5;
+  // The data lane's round trip from request to grant is about ten cycles in column 3,
+  // which at half a line per cycle, the most that one slice writes back, needs five
+  // messages. The sixth covers a grant that the row's lane gives another slice first.
+  localparam int MESSAGES = 6;
   localparam int POINTER_BITS = $clog2(MESSAGES);
   localparam int COUNT_BITS = POINTER_BITS + 1;
 
