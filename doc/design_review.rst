@@ -9,8 +9,9 @@ again in the same way. Rows 1 to 15 come from the first review and rows 16 to 21
 hazards of the slice's control clock gate, which was added later for idle power, and row 24 of the gates added in run
 16; they were worked through when the gates were added, and the gates have not had an independent review yet. Rows 25
 to 28 are faults of release 1.1 against its own Interface, found after it was laid out; their fixes (run 25) have not
-had an independent review yet either. Every fix is part of the Specification and the
-Interface.
+had an independent review yet either. Row 29 is a fault of run 25's egress repair at the edge of the Throughput rule,
+found after that run was laid out; its fix (run 26) has not had an independent review yet. Every fix is part of the
+Specification and the Interface.
 
 Bench runs are named by their ``+test`` argument (Verification, Bench runs). The message model and the pipeline model
 are the two protocol models.
@@ -219,3 +220,12 @@ are the two protocol models.
        ``pclk`` side, and counter reads return 0 while the grant is high.
      - Bench run reset_core with the snapshot probe in the project's simulator (``make ci-sim``); sign-off's crossing
        check.
+   * - 29
+     - Half of a full-rate stream goes to slice 3 or slice 7, the most that the Throughput rule allows a slice. With
+       five data places, about ten cycles of grant round trip in column 3 and grants that the row's data lane gives
+       the other slices first, the data store found its message queue full for a cycle now and then, and the slice
+       took and wrote back 998 lines per 1,000 cycles (slice 3, host answering in 6 cycles) and 991 (slice 7, in 4),
+       against 1,000.
+     - minor
+     - Six data places.
+     - Bench run capacity (its half streams, ``+test=egress_rate`` alone).

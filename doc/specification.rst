@@ -157,7 +157,7 @@ flat timing counts those budgets from the mean clock arrival over the registers 
 the top's own mean, and the top's repair without that margin left 20 link inputs 9.5 ps short there (run 15).
 
 The slice stands 2,500 cells over the 38,000 that run 23 aimed at, because its egress lanes now stage eight own and
-eight evict messages and five data messages (887 more flops, with their multiplexers, clock tree and port-side
+eight evict messages and six data messages (1,412 more flops, with their multiplexers, clock tree and port-side
 repair). Its remaining hold cells serve mostly the SRAMs' inputs (712, the macro asks for about 50 ps of hold at
 every corner). The write data has over 600 ps of setup slack at the SRAM, but its address and chip enable have only
 16 to 36 ps, so the macro's clock cannot be moved earlier to take the hold. The setup repair cells (2,397) come from
@@ -550,9 +550,11 @@ messages (counting a request still in the merge's input register) goes ahead of 
 row ahead of the other row on the shared D2H slots. Grants go round-robin among equals.
 
 A slice frees a staging place only when the grant for its message arrives, up to about ten cycles after the request
-in column 3, and later when the D2H channels are busy. The own and evict lanes therefore stage eight messages and the data lane five (its places hold
+in column 3, and later when the D2H channels are busy. The own and evict lanes therefore stage eight messages and the data lane six (its places hold
 512 bits each), which lets one slice send one message of each kind every other cycle, the most a slice needs when it
-takes half of a full-rate stream. With plain round robin a slice that takes a third of the lines would fall behind,
+takes half of a full-rate stream. Five data places would just cover that round trip; the sixth covers a grant that
+the row's lane gives another slice first, which at half of the lines in column 3 otherwise cost the slice a port
+cycle now and then (998 lines per 1,000 cycles in slice 3, 991 in slice 7). With plain round robin a slice that takes a third of the lines would fall behind,
 because its places would stay tied up while the other slices are served.
 
 A message that is withdrawn after its request (a DirtyEvict whose line a snoop has taken) leaves its

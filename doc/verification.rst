@@ -63,8 +63,9 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        and 47 distinct lines in one slice that repeat their first lines up to 52 in all must commit, and 49 distinct
        lines, or 40 with 12 repeats and 9 more, must abort (``+test=capacity_repeats`` alone). Streams that load one
        slice's egress lanes: every line in slice 7 (8-line transactions on the 16 tags in turn), a third of the lines
-       in slice 3, a third in slice 0 and a quarter in slice 3 (16-line transactions), the host answering in 4 to 6
-       cycles and D2H credits back after 2, lines taken and written back counted in two windows of 1,000 cycles
+       in slice 3, a third in slice 0, a quarter in slice 3, and half in slice 3 and in slice 7, the most that the
+       Throughput rule allows a slice (16-line transactions), the host answering in 6 cycles, or in 4 (slice 7 alone,
+       and the half streams once more), and D2H credits back after 2, lines taken and written back counted in two windows of 1,000 cycles
        (``+test=egress_rate`` alone)
      - ``single_slice_lines_per_kcycle``; egress streams at least 380 each way for slice 7 alone and 1,000 for the
        others
