@@ -52,8 +52,8 @@ source [file join [file dirname [info script]] tub_ports.sdc]
 
 # Chains of group 0 also move on tclk_g0 in shift, with 1250 ps outside: chains 0 to 7 run through slice 0, 48 to 55
 # through slice 6 and 64 to 67 through the top. Groups 1 to 3 clock only slice registers, whose mean arrival can't be
-# measured in the top, so sign-off alone times their chain ends in shift. Their hold there is looser than in
-# function, which the flow repairs.
+# measured in the top, so sign-off alone times their chain ends in shift. The flow repairs both ends in function:
+# the scan inputs with a margin (below), the scan outputs as they are, since their hold in shift is looser.
 set group0 [at_mean_arrival tclk_g0]
 foreach chain {0 1 2 3 4 5 6 7 48 49 50 51 52 53 54 55 64 65 66 67} {
   set_input_delay {*}$group0 -max 1250 -add_delay [get_ports "scan_in\[$chain\]"]
@@ -73,3 +73,17 @@ set_input_delay {*}$group0 -min 0 -add_delay [get_ports -filter "direction == in
 # repairs them against an earliest arrival 40 ps ahead of the budget's. This tightens the flow only; sign-off's
 # modes keep the budgets of the specification.
 set_input_delay {*}$core -min -40 -add_delay [get_ports -filter "direction == input" {fab_* lnk_*}]
+
+# Hold margin on the scan inputs of chains 8 to 47 and 56 to 63, which shift on tclk_g1 to tclk_g3 through slices 1
+# to 5 and 7. In shift the tester drives them at tclk_g0's mean arrival over the registers of both levels, and a
+# group's tree can reach its slices' chain heads well after that mean: at slice 5's the flow read 67 ps of hold at FF
+# in function and flat timing read -16.7 ps in shift (run 26). That relation needs the tester's latency at each
+# corner, which one constraint file cannot give a session with several corners loaded, so the flow repairs these
+# inputs against an earliest arrival 90 ps ahead of the budget's. This tightens the flow only.
+set late_group_chains {}
+for {set chain 8} {$chain < 64} {incr chain} {
+  if {$chain < 48 || $chain >= 56} {
+    lappend late_group_chains "scan_in\[$chain\]"
+  }
+}
+set_input_delay {*}$core -min -90 -add_delay [get_ports $late_group_chains]

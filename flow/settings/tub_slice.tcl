@@ -72,6 +72,10 @@ set setup_margin 10
 # read hold 0.8 ps worse in the slice and 2.3 ps better in the top (run 20).
 set hold_repair_stages {7_clock_tree 9_eco}
 set hold_margin 3
+# The routed slice's last setup repairs, and leakage recovery after them, aim
+# higher: sign-off read the egress data inputs' paths, each a port buffer and
+# two small inverters, 16 ps worse than the flow's own extraction (run 26).
+set eco_setup_margin 25
 
 # Routing
 set route_corners {slow fast}
@@ -83,8 +87,8 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 set route_time_limit 2400
 set route_rounds 3
 
-# Leakage recovery after the last repairs, down to the repair margin
+# Leakage recovery after the last repairs, down to their margin
 set leakage_from 9_eco
 set leakage_stage 10_leakage
-set leakage_setup_margin 10
+set leakage_setup_margin 25
 set leakage_max_slew 200
