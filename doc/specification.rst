@@ -44,10 +44,10 @@ figures that name 48 entries follow this parameter.
 Placed cells by kind
 --------------------
 
-The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 32,859 + 17,479 = 280,351 cells,
-and the final layouts 8 x 40,500 + 26,871 = 350,871 placed standard cells, taps, row ends and fill left out. The
-figures below are from ``make cell-census`` on the final databases of run 25, which also checks each class against
-every stage's report. Release 1.1 (run 23) is given beside them. The slice's larger egress stagings (887 flops) and
+The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 32,904 + 17,479 = 280,711 cells,
+and the final layouts 8 x 41,107 + 26,192 = 355,048 placed standard cells, taps, row ends and fill left out. The
+figures below are from ``make cell-census`` on the final databases of run 26, which also checks each class against
+every stage's report. Release 1.1 (run 23) is given beside them. The slice's larger egress stagings (1,412 flops) and
 their multiplexers account for most of its growth.
 
 .. list-table::
@@ -61,39 +61,39 @@ their multiplexers account for most of its growth.
      - release 1.1
      - Added by
    * - Logic from synthesis
-     - 23,054
+     - 22,475
      - 21,551
-     - 12,466
+     - 12,472
      - 11,532
      - synthesis (the layout removes or rebuilds a few)
    * - Scan flops, and flops outside the chains
-     - 8,409 and 0
+     - 8,934 and 0
      - 7,522 and 0
      - 4,537 and 6
      - 4,500 and 6
      - synthesis, then the scan swap
    * - Clock gates
-     - 1,125
+     - 1,214
      - 972
      - 222
      - 195
      - synthesis, from the enables, and the RTL's gates
    * - Clock tree buffers
-     - 1,368
+     - 1,522
      - 1,190
-     - 651
+     - 634
      - 551
      - clock tree
    * - Port buffers
      - 2,638
      - 2,633
-     - 1,480
+     - 1,481
      - 1,476
      - clock tree stage, one at each port
    * - Scan enable and scan-out buffers
-     - 316
+     - 335
      - 287
-     - 152
+     - 153
      - 154
      - scan stitch
    * - Tie cells
@@ -105,31 +105,31 @@ their multiplexers account for most of its growth.
    * - Design repair buffers (slew, capacitance, long wires)
      - 11
      - 8
-     - 258
+     - 245
      - 279
      - placement, routing and the top's last fixes
    * - Setup repair cells
-     - 2,397
+     - 2,566
      - 2,716
-     - 4,025
+     - 4,089
      - 4,292
      - global placement and later
    * - Hold cells
-     - 1,162
+     - 1,392
      - 1,242
-     - 2,955
+     - 2,234
      - 2,420
      - clock tree stage and ECO
    * - Total
-     - 40,500
+     - 41,107
      - 38,141
-     - 26,871
+     - 26,192
      - 25,524
      -
    * - Standard-cell area (um2)
-     - 6,457.3
+     - 6,708.0
      - 5,909.7
-     - 3,660.2
+     - 3,592.0
      - 3,496.9
      -
 
@@ -150,17 +150,19 @@ Three causes had made release 1.0's layouts large, and each was removed in the f
   no sign-off check asks for. They are turned off. The unused egress inputs of slices 0 and 4 now share one tie cell
   per run of 16 neighbouring pins, and the tie nets are kept from repair, which had split them again.
 
-The top's largest class is now the setup repair cells (4,025), mostly buffers that timing-driven placement and the
+The top's largest class is now the setup repair cells (4,089), mostly buffers that timing-driven placement and the
 repairs put on the long nets between the distributor, the slices and the link merge. Its hold cells lie mostly on the
-fabric and link inputs (2,481 of 2,955), which the flow repairs against an earliest arrival 40 ps ahead of the budget's:
-flat timing counts those budgets from the mean clock arrival over the registers of both levels, about 33 ps ahead of
-the top's own mean, and the top's repair without that margin left 20 link inputs 9.5 ps short there (run 15).
+paths from its input ports (1,719 of 2,234). The flow repairs the fabric and link inputs against an earliest arrival
+40 ps ahead of the budget's: flat timing counts those budgets from the mean clock arrival over the registers of both
+levels, about 33 ps ahead of the top's own mean, and the top's repair without that margin left 20 link inputs 9.5 ps
+short there (run 15). It repairs the scan inputs of the chains on ``tclk_g1`` to ``tclk_g3`` 90 ps ahead, since in
+shift those groups' trees reach their slices after ``tclk_g0``'s mean, at which the tester drives the inputs (run 26).
 
-The slice stands 2,500 cells over the 38,000 that run 23 aimed at, because its egress lanes now stage eight own and
+The slice stands 3,100 cells over the 38,000 that run 23 aimed at, because its egress lanes now stage eight own and
 eight evict messages and six data messages (1,412 more flops, with their multiplexers, clock tree and port-side
-repair). Its remaining hold cells serve mostly the SRAMs' inputs (712, the macro asks for about 50 ps of hold at
+repair). Its remaining hold cells serve mostly the SRAMs' inputs (755, the macro asks for about 50 ps of hold at
 every corner). The write data has over 600 ps of setup slack at the SRAM, but its address and chip enable have only
-16 to 36 ps, so the macro's clock cannot be moved earlier to take the hold. The setup repair cells (2,397) come from
+16 to 36 ps, so the macro's clock cannot be moved earlier to take the hold. The setup repair cells (2,566) come from
 timing-driven placement on the paths that meet the slice's port budgets, and every port keeps its buffer (2,638),
 which sign-off asks for. Neither the function nor the chains are padded or cut to change these counts.
 

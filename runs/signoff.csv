@@ -20,7 +20,7 @@ tub,setup_slack_ns,0.012947
 tub,synth_cells,16430
 tub,timed_endpoints,58658
 tub,wire_length_um,606039
-tub_slice,bench_cycles,7978
+tub_slice,bench_cycles,7981
 tub_slice,bench_drain_lines_per_kcycle,1000
 tub_slice,bench_fill_lines_per_kcycle,1000
 tub_slice,bench_hot_line_abort_pct,93
@@ -28,15 +28,15 @@ tub_slice,bench_one_row_lines_per_kcycle,1000
 tub_slice,bench_single_slice_lines_per_kcycle,500
 tub_slice,bench_steady_begin_ns,934
 tub_slice,bench_steady_end_ns,6805
-tub_slice,cell_area_um2,6457.28
+tub_slice,cell_area_um2,6707.95
 tub_slice,core_area_um2,15518.7
 tub_slice,die_area_um2,15789
 tub_slice,excepted_endpoints,0
 tub_slice,exceptions,4
-tub_slice,hold_slack_ns,0.001887
+tub_slice,hold_slack_ns,0.001353
 tub_slice,period_ns,1.176
-tub_slice,power_mw,11.4244
-tub_slice,setup_slack_ns,0.002561
-tub_slice,synth_cells,32857
-tub_slice,timed_endpoints,59199
-tub_slice,wire_length_um,443635
+tub_slice,power_mw,11.5303
+tub_slice,setup_slack_ns,0.014267
+tub_slice,synth_cells,32904
+tub_slice,timed_endpoints,62616
+tub_slice,wire_length_um,451531
