@@ -1,25 +1,25 @@
 name,figure,value
-tub,bench_cycles,9186
+tub,bench_cycles,7981
 tub,bench_drain_lines_per_kcycle,1000
 tub,bench_fill_lines_per_kcycle,1000
 tub,bench_hot_line_abort_pct,93
 tub,bench_one_row_lines_per_kcycle,1000
-tub,bench_single_slice_lines_per_kcycle,399
+tub,bench_single_slice_lines_per_kcycle,500
 tub,bench_steady_begin_ns,934
 tub,bench_steady_end_ns,6805
-tub,cell_area_um2,3496.9
+tub,cell_area_um2,3592.02
 tub,core_area_um2,163852
 tub,die_area_um2,164780
-tub,excepted_endpoints,11500
+tub,excepted_endpoints,11020
 tub,exceptions,25
-tub,hold_slack_ns,0.001571
+tub,hold_slack_ns,0.002694
 tub,max_delays_ns,11.176
 tub,period_ns,1.176
-tub,power_mw,94.3289
-tub,setup_slack_ns,0.012947
-tub,synth_cells,16430
-tub,timed_endpoints,58658
-tub,wire_length_um,606039
+tub,power_mw,99.7929
+tub,setup_slack_ns,0.025066
+tub,synth_cells,17479
+tub,timed_endpoints,58961
+tub,wire_length_um,612538
 tub_slice,bench_cycles,7981
 tub_slice,bench_drain_lines_per_kcycle,1000
 tub_slice,bench_fill_lines_per_kcycle,1000
