@@ -125,7 +125,7 @@ straps and lands on that rail's M9 strap. Sign-off and the own IR checks feed th
 Fewer or coarser bumps raise the top's drop at once: fed at one bump a rail, the top's drop in function reads over
 190%.
 
-Static IR drop on the final layouts of run 25, at SS, at 1.25 times peak power, each level against its share of the
+Static IR drop on the final layouts of run 26, at SS, at 1.25 times peak power, each level against its share of the
 specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir`` with random data in every chain):
 
 .. list-table::
@@ -137,16 +137,16 @@ specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir
      - ``tub`` (share 2.0%)
      - Sum (limit 3%)
    * - Function
-     - 0.283% (VSS)
-     - 1.560% (VDD)
-     - 1.843%
+     - 0.242% (VDD)
+     - 1.384% (VSS)
+     - 1.626%
    * - Shift
-     - 0.062% (VSS)
-     - 1.096% (VDD)
-     - 1.158%
+     - 0.058% (VDD)
+     - 0.897% (VDD)
+     - 0.954%
 
-Sign-off's own IR check reads 1.150% at the top at its workload power (run 25). The slice is drawn alone from its
-supply pins, at the power of the busiest slice in the workload (12.22 mW with its SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
+Sign-off's own IR check reads 1.104% at the top at its workload power (run 26). The slice is drawn alone from its
+supply pins, at the power of the busiest slice in the workload (12.39 mW with its SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
 
 Each figure is a static drop with ideal supplies at the bumps. The chip's drop from its supply to the bumps is not
 included; the two levels' shares leave 0.6% of the 3% unused.

@@ -1058,7 +1058,7 @@ Since the two rails share the array, each rail has a bump for every 4,600 um2 of
 diagonal, and each bump carries about 6 mA at 1.25 times peak function power. The top's M8 and M9 therefore carry
 straps of 2 um, the kit's widest, in a VDD and VSS pair every 12.5 um, which gives each rail 16% of each layer. With
 1.6 um straps in a pair every 25 um (6.4% a rail) the top read 2.19% in function on release 1.1's layouts (run 25).
-With this mesh the layouts of run 25 read 1.56% in function and 1.10% in shift at the top.
+With this mesh the layouts of run 26 read 1.38% in function and 0.90% in shift at the top.
 
 Each SRAM draws its current through its M4 supply bars. Over the SRAMs the slice has M5 straps at 1.8 um, a third
 of the core's pitch, joined to the bars below and the M6 straps above. With the core's straps alone, the drop at an

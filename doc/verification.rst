@@ -116,9 +116,10 @@ The same runs are repeated on the synthesized and the final netlists by sign-off
 that sign-off plants in the RTL.
 
 Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels, and on the
-final netlists of both levels (sign-off's gatesim, run 17). In the sign-off draws on the frozen RTL the bench catches
-28 of 30 mutants over all modules and 19 of 20 in control logic at the top, and 29 of 30 and 17 of 20 in the slice,
-against 26 and 14 needed (run 17).
+final netlists of both levels (sign-off's gatesim, run 26). In the sign-off draws on run 26's RTL the bench catches
+27 of 30 mutants over all modules (one set aside) and 19 of 20 in control logic at the top, and 29 of 30 and 17 of 20
+in the slice, against 26 and 14 needed; every survivor is of a kind listed below. Release 1.0's draws (run 17) gave
+the survivors in the table.
 
 .. list-table::
    :header-rows: 1
@@ -232,15 +233,15 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: both levels pass a whole run on the frozen RTL with the final bench (SIGNOFF PASS, run 20). CI runs the lock, design, bench, mutant and
-coverage checks and the early checks of both levels.
+Status: both levels pass a whole run on run 26's RTL and layouts with its bench (SIGNOFF PASS, run 26). CI runs the
+lock, design, bench, mutant and coverage checks and the early checks of both levels.
 
 Project checks
 ==============
 
 These scripts cover the targets that the sign-off command does not measure. Each one fails on a missing input or an
-unparsed report, and each has been seen to fail once on a bad input before it is trusted. A miss would stand in
-``signoff/pending`` with its figure until it is fixed. None stands there now.
+unparsed report, and each has been seen to fail once on a bad input before it is trusted. A miss is written in the
+README's Status with its figure until it is fixed: idle power misses now (run 26).
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +254,9 @@ unparsed report, and each has been seen to fail once on a bad input before it is
      - Setup at SS and hold at SS and FF over the whole hierarchy in function, shift and capture, from each level's
        final netlist and parasitics and the top's constraints of the mode, including every slice boundary path, and
        the core skew of 100 ps over the registers of both levels in function
-     - passes (run 23): function setup +10.6 ps at SS, hold +3.0 ps at FF, skew 77.9 ps; shift +964.5 ps, +20.0 ps
-       and +3.0 ps; capture +10.6 ps, +20.0 ps and +3.0 ps. Release 1.0 passed as well in every mode (run 22)
+     - passes (run 26): function setup +25.1 ps at SS, hold +2.9 ps at FF, skew 68.2 ps; shift +1,039.6 ps,
+       +12.1 ps and +2.9 ps; capture +25.1 ps, +12.1 ps and +2.9 ps. The first layout of run 26 read -16.7 ps of
+       hold in shift at FF (slice 5's chain heads) and was replaced
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
        shift simulation above)
@@ -262,20 +264,20 @@ unparsed report, and each has been seen to fail once on a bad input before it is
    * - shift IR drop
      - Static IR drop in shift mode, from the activity of random data in every chain at 1.25 times its peak, against
        each level's share in Specification, Budgets
-     - passes (run 20): slice 0.108%, top 1.115%, sum 1.223% at 1.25 times
+     - passes (run 26): slice 0.058%, top 0.897%, sum 0.954% at 1.25 times
    * - function IR drop
      - Static IR drop in function from the workload's gate-level activity at SS at 1.25 times, each SRAM at 4 mW, the
        busiest slice alone from its supply pins and the top from its bumps, against each level's share and the sum
        against 3%
-     - passes (run 20): slice 0.330%, top 1.922%, sum 2.251%; in run 19 the slice read 0.449% on the layouts of
+     - passes (run 26): slice 0.242%, top 1.384%, sum 1.626%; in run 19 the slice read 0.449% on the layouts of
        run 18, before the M5 straps over its SRAMs
    * - idle power
      - Standard-cell power of the run idle over that of the run workload, leakage included, at most 15% at SS and
        at TT
-     - passes (run 20): 13.9% at SS, 10.1% at TT
+     - fails (run 26): 15.1% at SS, 11.0% at TT; 14.1% and 10.5% in run 25, before the sixth data place
    * - SLVT share
      - SLVT cells over all cells of each level, at most 35%
-     - passes (run 20): slice 1.2%, top 0.6%
+     - passes (run 26): slice 1.4%, top 0.4%
    * - floorplan
      - Slice utilization (54%), channel and margin widths (at most 12 um), strip widths, keep-outs, pin sides, macro
        orientation, chains within their partition and group, routing layers (slice to M6, top to M7)

@@ -303,10 +303,30 @@ with the macros, in um2. A dash is a figure that the stage does not give.
    * - 25
      - 2026-12-25
      - tub
-     - backlog-first merge grants, one 50 um bump array and a 2 um M8/M9 mesh; whole sign-off: 27 checks passed, drc and mutants unfinished at the stop
+     - backlog-first merge grants, one 50 um bump array and a 2 um M8/M9 mesh; whole sign-off: 27 checks passed, drc and mutants unfinished at the stop; its rerun was stopped for run 26, so no verdict
      - +15.3
      - 0
      - +2.1
      - 0
      - 0
      - 3,660 and eight slices
+   * - 26
+     - 2026-12-25
+     - tub_slice
+     - six data places (half streams at 1,000), ECO and leakage floor 25 ps; whole sign-off (PASS); idle power 15.1%, over the limit
+     - +14.3
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 9,820
+   * - 26
+     - 2026-12-25
+     - tub
+     - scan inputs of groups 1 to 3 repaired 90 ps ahead; whole sign-off (PASS)
+     - +25.1
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 3,592 and eight slices
