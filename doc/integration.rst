@@ -12,7 +12,7 @@ Hand-off views
 ``make handoff`` writes every view of both levels into ``build/handoff``, taken from the final databases as they stand:
 it never starts the layout flow, and it fails when a view's source is missing or older than the layout it describes
 (the scan maps, the sign-off runs, the IR checks). Run ``make signoff`` first, which builds both layouts from a clean
-checkout, signs them off and runs the project's own checks; ``make handoff`` then took 11 minutes on the layouts of run 23. Nothing
+checkout, signs them off and runs the project's own checks; ``make handoff`` then took 10 minutes on the layouts of run 26. Nothing
 under ``build/`` is committed. ``build/handoff/manifest.csv`` lists each file with its level, its contents, the
 script and sources that made it, the layout stage, the commit and whether the checkout was clean, its size and its
 SHA-256.
@@ -159,7 +159,7 @@ builds its own clock tree from each clock pin. The port budgets count from each 
 registers (Specification, Budgets), so the chip balances its own registers on a port path against that arrival; the
 timing models carry the insertion delays in their arcs. For planning the chip's clocks and the tester, ``make handoff`` writes the insertion
 delays of the whole block, flat, with both levels' netlists and routed parasitics, to ``tub_clocks.txt``. From the
-final layouts of run 23 (early and late arrivals under the constraints' derates, in ps from the clock's edge at its
+final layouts of run 26 (early and late arrivals under the constraints' derates, in ps from the clock's edge at its
 pin):
 
 .. list-table::
@@ -173,44 +173,44 @@ pin):
      - FF
    * - ``clk``
      - func
-     - 64,625 registers of both levels and the 16 SRAMs
-     - 473.0 to 635.6
-     - 276.2 to 378.6
+     - 75,940 registers of both levels and the 16 SRAMs
+     - 513.3 to 661.8
+     - 297.2 to 392.1
    * - ``pclk``
      - func
-     - 71 APB registers of the top
-     - 110.7 to 134.9
-     - 57.3 to 71.5
+     - 73 APB registers of the top
+     - 131.0 to 156.3
+     - 73.9 to 89.4
    * - ``tclk_g0``
      - shift
-     - top and slices 0 and 6 (19,477 registers, 4 SRAMs)
-     - 526.1 to 688.9
-     - 300.0 to 407.5
+     - top and slices 0 and 6 (22,336 registers, 4 SRAMs)
+     - 571.8 to 727.3
+     - 336.2 to 424.1
    * - ``tclk_g0``, APB branch
      - shift
-     - the 71 APB registers
-     - 577.9 to 665.8
-     - 338.5 to 389.7
+     - the 73 APB registers
+     - 615.4 to 706.1
+     - 365.0 to 418.3
    * - ``tclk_g1``
      - shift
-     - slices 1 and 7 (15,044 registers, 4 SRAMs)
-     - 524.1 to 694.4
-     - 299.0 to 400.7
+     - slices 1 and 7 (17,868 registers, 4 SRAMs)
+     - 580.8 to 733.5
+     - 335.7 to 431.4
    * - ``tclk_g2``
      - shift
      - slices 2 and 4
-     - 529.3 to 690.4
-     - 302.6 to 400.2
+     - 579.4 to 740.0
+     - 336.2 to 436.9
    * - ``tclk_g3``
      - shift
      - slices 3 and 5
-     - 529.1 to 693.8
-     - 305.8 to 403.3
+     - 573.1 to 728.9
+     - 334.7 to 427.0
    * - ``tclk``
      - both
      - the two flops of the test clock counter
-     - 643.2 to 725.9
-     - 379.1 to 426.0
+     - 662.2 to 745.6
+     - 391.4 to 439.1
 
 The core clock reaches every register of the block within the specification's 100 ps of skew at both corners
 (``make flat-timing``). ``tclk`` alone clocks the two flops of the test clock counter; the registers of the four test
