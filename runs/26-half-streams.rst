@@ -199,8 +199,9 @@ Bringing idle under 15% needs about 59 uW less at SS. A floor of 10 ps in every 
 paths are nearly all from input ports, so a higher floor on port paths alone keeps almost the same cells. The top's
 floor moves 3 uW. A power report of the idle run's activity at SS, by instance of the top, puts 1.083 mW in the top's
 634 clock buffers and 367 uW in 486 top flops that are clocked in idle without a gate: valid, credit and grant
-pipelines of the link merge (259 uW over the merge) and the distributor (128 uW), each about 1 uW a flop. Gating those
-pipelines, or clocking fewer gates in the slices, is where the margin can come from; neither was tried in this run.
+pipelines of the link merge (259 uW over the merge) and the distributor (128 uW), each about 1 uW a flop. Some of them
+carry the idle run's snoop, one every eight cycles, so a gate would not stop them all; how much gating those
+pipelines, or clocking fewer gates in the slices, would save was not measured in this run.
 
 What failed or went unchecked
 =============================
