@@ -42,9 +42,9 @@ gates in each slice). Every stream of the bench case then meets its floor:
      - 991, 991 (990 written back in the second window)
      - 1,000, 1,000
 
-A sweep outside the bench put the hot slice in each of the eight slices with the host answering after 2 to 6
-cycles: with six places every stream read 1,000; with five, slice 3 at 3 and 5 cycles and slice 7 at 3 cycles fell
-short, as above. The bench case (``+test=egress_rate`` alone, and in the capacity run) fails on the RTL of
+A sweep outside the bench put the hot slice in each of the eight slices, with the block seeing each answer 3 to 7
+cycles after its request: with six places every stream read 1,000. With five places (swept at 3, 4 and 6 cycles)
+only slice 3 at 4 and 6 cycles and slice 7 at 4 cycles fell short, as above. The bench case (``+test=egress_rate`` alone, and in the capacity run) fails on the RTL of
 ``c74ad46`` and passes on this run's. Design review row 29 records the fault.
 
 Layout
