@@ -201,7 +201,15 @@ floor moves 3 uW. A power report of the idle run's activity at SS, by instance o
 634 clock buffers and 367 uW in 486 top flops that are clocked in idle without a gate: valid, credit and grant
 pipelines of the link merge (259 uW over the merge) and the distributor (128 uW), each about 1 uW a flop. Some of them
 carry the idle run's snoop, one every eight cycles, so a gate would not stop them all; how much gating those
-pipelines, or clocking fewer gates in the slices, would save was not measured in this run.
+pipelines would save was not measured.
+
+Fewer, larger clock gates in the slice were tried once, after the sign-off runs, on a slice that was not signed
+off: synthesis with at most 32 bits behind a gate (``-max_bits 32``) gave 280 inferred gates instead of 1,206 and
+39,341 placed cells instead of 41,107, and that slice laid out to a flow setup slack of +7.7 ps, under the 25 ps that
+sign-off needs at the egress inputs. With it in every slice of this run's top, idle power read 5.630 mW against
+37.469 mW at full load, 15.03% at SS (11.3% at TT): the gates' clock power falls under full load as much as in idle,
+so the ratio hardly moves. The ratio needs idle power cut without cutting full load: clock power that runs only in
+idle, or leakage.
 
 What failed or went unchecked
 =============================
