@@ -204,7 +204,7 @@ carry the idle run's snoop, one every eight cycles, so a gate would not stop the
 pipelines would save was not measured.
 
 Fewer, larger clock gates in the slice were tried once, after the sign-off runs, on a slice that was not signed
-off: synthesis with at most 32 bits behind a gate (``-max_bits 32``) gave 280 inferred gates instead of 1,206 and
+off: synthesis with at most 32 register bits behind an inferred gate gave 280 inferred gates instead of 1,206 and
 39,341 placed cells instead of 41,107, and that slice laid out to a flow setup slack of +7.7 ps, under the 25 ps that
 sign-off needs at the egress inputs. With it in every slice of this run's top, idle power read 5.630 mW against
 37.469 mW at full load, 15.03% at SS (11.3% at TT): the gates' clock power falls under full load as much as in idle,
