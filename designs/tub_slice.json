@@ -6,6 +6,7 @@
     "rtl/tub_clock_mux.sv",
     "rtl/tub_sram.sv",
     "rtl/tub_find_first.sv",
+    "rtl/tub_rotate_pick.sv",
     "rtl/tub_onehot_encode.sv",
     "rtl/tub_message_queue.sv",
     "rtl/tub_stream_hop.sv",

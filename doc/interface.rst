@@ -522,6 +522,10 @@ spends one credit. The link controller must never let the block hold more than 3
 snoops are outstanding at any time, so the link controller sends a snoop only with a credit in hand. Credits do not
 survive a reset on either side (see Resets).
 
+A message that the block has ready waits for a credit of its channel, and while credits come it leaves within a bound
+whatever the other slices send. Messages of slices that have queued two or more go first, but a message that has
+waited 31 cycles goes ahead as well, and slices and rows take turns among those that go first.
+
 Outputs between messages
 ------------------------
 
@@ -646,7 +650,9 @@ ports, but the responses are given in terms of it, so the states and their port 
 A slice has at most 16 DirtyEvicts outstanding, counted from the moment an entry is chosen for its DirtyEvict until
 the entry is freed by the host's answer or the DirtyEvict is withdrawn. Further Committed entries stay Committed
 until one of these frees, and so remain open to the Committed rule of a snoop. The host therefore sees at most 16
-DirtyEvicts of one slice waiting for an answer.
+DirtyEvicts of one slice waiting for an answer. Committed entries are chosen in turn over the table, from the entry
+after the last one chosen, so a Committed entry is chosen after at most 47 others of its slice while the host answers
+DirtyEvicts. Pending entries are chosen for their RdOwnNoData in the same way.
 
 At most one entry in the block holds a given line address at any time. So the block never has two requests for one
 line address outstanding, and a second RdOwnNoData for an address is sent only after the entry of the earlier use
@@ -688,6 +694,11 @@ either order. A snoop response never waits for one of the block's own requests t
 
 A slice holds at most four snoops. Held snoops to one line are answered in the order of arrival, each from the state
 that the previous one left.
+
+A response waits for no fabric traffic. With response and data credits in hand, a snoop's line is read within 120
+cycles of the snoop's decision, even while the fabric writes lines of its slice in every cycle. A slice whose line
+reads have waited 32 cycles behind line writes stops taking lines for a few cycles, which the fabric sees as
+``fab_req_ready`` low. A write-back read that GO_WritePull asks for has the same bound.
 
 Throughput
 ==========

@@ -435,6 +435,21 @@ A slice's two macros share one address and one single port, so a slice makes one
 line write, then snoop read, then write-back read. Reads are registered in the macro and land in the slice's read data
 register the cycle after, from which the data lane is filled.
 
+Each of these choices has a bound, so that no access waits for as long as the others keep coming:
+
+* A write-back read held back while a snoop reads goes first at the next read, unless a snoop still reads its own
+  entry. Reads of snoops and write-back reads therefore take turns.
+* Repeated lines and lines of an aborted transaction take the port but no entry, so a stream of them would hold a
+  read back without end. After 32 cycles of line writes in a row with a read waiting (``PORT_WAIT``), the commit
+  sequencer returns no credits to the distributor and raises ``credit_pending``. The distributor then runs out of
+  credits for that slice after at most 48 more lines and holds its next line without a capacity abort. The credits
+  go back after two free port cycles, enough for a snoop read and a write-back read, or once no read waits.
+* The ownership engine and the eviction picker share the table's key read port. The ownership engine has it first,
+  but gives it up for one cycle after it has kept an eviction pick out.
+* RdOwnNoData and DirtyEvict picks go round robin over the table, from the entry after the last one picked. A
+  Committed entry is therefore picked after at most 47 other picks. The snoop queue serves its line reads and its
+  responses round robin over its four places as well.
+
 Snoop path
 ----------
 
@@ -549,7 +564,10 @@ it is filled (no slice to the west was granted it) and so that it arrives in a c
 it. It grants only with a D2H credit reserved for the message and with room on the link in the arrival cycle, so every
 granted message leaves on arrival and the merge needs no buffer. In each lane, a slice with two or more waiting
 messages (counting a request still in the merge's input register) goes ahead of the other slices of its row, and its
-row ahead of the other row on the shared D2H slots. Grants go round-robin among equals.
+row ahead of the other row on the shared D2H slots. A slice counts as urgent in the same way once it has waited 31
+cycles (``URGENT_AGE``) since its last grant in the lane, so a lone message is not held behind the backlog of busier
+slices for as long as credits come slower than they ask. Grants go round-robin among equals. With credits coming, a
+message is therefore granted at most 31 cycles plus one round of the urgent slices and lanes after its request.
 
 A slice frees a staging place only when the grant for its message arrives, up to about ten cycles after the request
 in column 3, and later when the D2H channels are busy. The own and evict lanes therefore stage eight messages and the data lane six (its places hold

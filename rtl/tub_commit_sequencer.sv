@@ -1,6 +1,6 @@
 // Commit sequencer of one slice. It keeps the closed, aborted and voted bits of
 // every tag, drives the vote and abort-request levels, and registers the outcome
-// that the table applies. Committed entries are picked one per cycle for their
+// that the table applies. Committed entries are picked in turn, one per cycle, for their
 // DirtyEvict, and the host's GO_WritePull answers wait in a queue for the line
 // read, while a GO_WritePull_Drop frees its entry at once unless a snoop still
 // needs the line. Freed entries and returned lines are counted back as credits.
@@ -50,6 +50,7 @@ module tub_commit_sequencer
   input  logic [ENTRY_BITS-1:0]                  withdraw_entry,
   output logic [TABLE_ENTRIES-1:0]               evict_waiting,
   input  logic                                   key_port_claim,
+  output logic                                   key_port_yield,
   output logic [ENTRY_BITS-1:0]                  key_read_index,
   input  logic [KEY_BITS-1:0]                    key_read_data,
   output logic [TABLE_ENTRIES-1:0]               evict_pick,
@@ -229,16 +230,66 @@ module tub_commit_sequencer
 
   assign credit_total = {1'b0, half_sum_q[0]} + {1'b0, half_sum_q[1]};
 
+  // Line writes take the line store's port ahead of reads, and repeated lines take
+  // no entry, so a stream of them could hold a read back for as long as it lasts.
+  // After PORT_WAIT cycles of line writes in a row with a read waiting, the slice
+  // keeps its credits back and reports them pending, so the distributor stops
+  // sending it lines without a capacity abort. Two free port cycles let a snoop
+  // read and a write-back read through before the credits go back.
+  localparam int PORT_WAIT = 32;
+  localparam int PORT_WAIT_BITS = $clog2(PORT_WAIT);
+
+  logic                      read_waiting;
+  logic [PORT_WAIT_BITS-1:0] port_wait_q;
+  logic                      port_starved_q;
+  logic                      port_free_q;
+  logic [CREDIT_BITS-1:0]    credit_held_q;
+  logic [CREDIT_BITS-1:0]    credit_next;
+  logic [CREDIT_BITS-1:0]    credit_held_next;
+  logic                      credit_pending_next;
+
+  assign read_waiting = snoop_read_waiting || read_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !read_waiting) begin
+      port_wait_q <= '0;
+      port_starved_q <= 1'b0;
+      port_free_q <= 1'b0;
+    end else if (!port_starved_q) begin
+      if (!line_pending) begin
+        port_wait_q <= '0;
+      end else if (port_wait_q == PORT_WAIT_BITS'(PORT_WAIT - 1)) begin
+        port_wait_q <= '0;
+        port_starved_q <= 1'b1;
+      end else begin
+        port_wait_q <= port_wait_q + 1'b1;
+      end
+    end else if (!line_pending) begin
+      port_free_q <= !port_free_q;
+      if (port_free_q) begin
+        port_starved_q <= 1'b0;
+      end
+    end
+  end
+
+  assign credit_next = port_starved_q ? '0 : credit_total + credit_held_q;
+  assign credit_held_next = port_starved_q ? credit_held_q + credit_total : '0;
+  assign credit_pending_next = holds_closing_entry || port_starved_q || (credit_held_q != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= '0;
+      credit_held_q <= '0;
       credit_pending <= 1'b0;
     end else begin
-      if (credit_total != credit_count) begin
-        credit_count <= credit_total;
+      if (credit_next != credit_count) begin
+        credit_count <= credit_next;
       end
-      if (holds_closing_entry != credit_pending) begin
-        credit_pending <= holds_closing_entry;
+      if (credit_held_next != credit_held_q) begin
+        credit_held_q <= credit_held_next;
+      end
+      if (credit_pending_next != credit_pending) begin
+        credit_pending <= credit_pending_next;
       end
     end
   end
@@ -366,16 +417,23 @@ module tub_commit_sequencer
 
   assign evict_candidates = entry_committed & ~entry_snooped & ~snoop_busy;
 
-  tub_find_first #(.WIDTH(TABLE_ENTRIES)) u_evict_search (
+  tub_rotate_pick #(.WIDTH(TABLE_ENTRIES)) u_evict_search (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (evict_candidates),
+    .take    (evict_take),
     .found   (evict_found),
     .index   (evict_index),
     .onehot  (evict_onehot)
   );
 
-  // the ownership picker has the key read port first
-  assign evict_take = evict_found && !key_port_claim && (evict_outstanding_q != PULL_COUNT_BITS'(EVICT_LIMIT))
-                      && ((staging_count + STAGING_COUNT_BITS'(pick_valid_q)) < STAGING_COUNT_BITS'(STAGING_DEPTH));
+  // The ownership picker has the key read port first, but yields it for one
+  // cycle after it has refused an eviction pick, so neither waits for long.
+  logic evict_ready;
+
+  assign evict_ready = evict_found && (evict_outstanding_q != PULL_COUNT_BITS'(EVICT_LIMIT))
+                       && ((staging_count + STAGING_COUNT_BITS'(pick_valid_q)) < STAGING_COUNT_BITS'(STAGING_DEPTH));
+  assign evict_take = evict_ready && !key_port_claim;
 
   assign evict_pick = evict_take ? evict_onehot : '0;
 
@@ -383,7 +441,9 @@ module tub_commit_sequencer
     if (!rst_n) begin
       pick_valid_q <= 1'b0;
       pick_index_q <= '0;
+      key_port_yield <= 1'b0;
     end else begin
+      key_port_yield <= evict_ready && key_port_claim;
       if (evict_take || pick_valid_q) begin
         pick_valid_q <= evict_take;
       end

@@ -194,9 +194,18 @@ module tub_coordinator
     end
   end
 
-  // transport register, on the core clock: it launches the paths to all eight
-  // slices, and the core clock's tree reaches it with the least insertion
-  always_ff @(posedge clk) begin
+  // transport register to all eight slices, open while a decision or an
+  // outcome is set
+  logic outcome_clk;
+
+  tub_clock_gate u_outcome_gate (
+    .clk         (clk),
+    .enable      ((|decided_commit) | (|decided_abort) | (|outcome_commit) | (|outcome_abort) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (outcome_clk)
+  );
+
+  always_ff @(posedge outcome_clk) begin
     if (!rst_n) begin
       outcome_commit <= '0;
       outcome_abort <= '0;

@@ -187,7 +187,17 @@ module tub_distributor
   // credit inputs
   // credit_pending is held for two more cycles, so that a slice that frees its
   // last waiting entry is not taken for full before that credit is counted.
-  always_ff @(posedge clk) begin
+  // The registers run only while a credit or a pending flag is on its way.
+  logic credit_clk;
+
+  tub_clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      ((|credit_count) | (|credit_pending) | (|credit_returned) | (|pending_hold) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     if (!rst_n) begin
       credit_returned <= '0;
       pending_now <= '0;
@@ -237,7 +247,17 @@ module tub_distributor
   // is dropped for capacity within 11 cycles after a launch to it.
   localparam int CREDIT_RETURN_CYCLES = 11;
 
-  always_ff @(posedge clk) begin
+  // launch ages and tag state change only with a line at the head or an age running
+  logic head_state_clk;
+
+  tub_clock_gate u_head_state_gate (
+    .clk         (clk),
+    .enable      (head_valid | (|launch_recent) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (head_state_clk)
+  );
+
+  always_ff @(posedge head_state_clk) begin
     if (!rst_n) begin
       launch_age <= '0;
     end else begin
@@ -286,7 +306,7 @@ module tub_distributor
   end
 
   // transaction state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_state_clk) begin
     if (!rst_n) begin
       tag_open <= '0;
     end else if (head_resolve) begin
@@ -294,8 +314,20 @@ module tub_distributor
     end
   end
 
+  // Launch and notice registers run only while a line is taken or at the head,
+  // or one of their valids is still set.
+  logic notice_clk;
+
+  tub_clock_gate u_notice_gate (
+    .clk         (clk),
+    .enable      (take | head_valid | stream_south_valid | stream_north_valid | stream_close | taken_valid
+                  | notice_valid | line_event | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (notice_clk)
+  );
+
   // stream launch
-  always_ff @(posedge clk) begin
+  always_ff @(posedge notice_clk) begin
     if (!rst_n) begin
       stream_south_valid <= 1'b0;
       stream_north_valid <= 1'b0;
@@ -307,7 +339,7 @@ module tub_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge notice_clk) begin
     if (head_launch || (head_resolve && head_last)) begin
       stream_tag <= head_tag;
     end
@@ -332,7 +364,7 @@ module tub_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge notice_clk) begin
     if (!rst_n) begin
       taken_valid <= 1'b0;
       taken_tag <= '0;

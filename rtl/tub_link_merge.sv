@@ -4,7 +4,8 @@
 // register on their way to all eight slices. Going out, the slices announce
 // each queued message with a request pulse; the merge counts them per slice and
 // lane and grants one slice per row and lane each cycle, a slice with a backlog
-// ahead of the others and round robin among equals. A grant
+// or a message that has waited 31 cycles ahead of the others and round robin
+// among equals. A grant
 // reaches a slice in column c after c extra stages, so that every message shows
 // up at the east end of its row's egress chain exactly five cycles after its
 // grant register, whatever its column. A grant is given only with a link credit
@@ -175,14 +176,31 @@ module tub_link_merge
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic snp_clk;
+    logic rsp_clk;
+
+    tub_clock_gate u_snp_gate (
+      .clk         (clk),
+      .enable      (snoop_in_valid),
+      .test_enable (test_enable),
+      .gated_clk   (snp_clk)
+    );
+
+    tub_clock_gate u_rsp_gate (
+      .clk         (clk),
+      .enable      (|response_in_valid),
+      .test_enable (test_enable),
+      .gated_clk   (rsp_clk)
+    );
+
+    always_ff @(posedge snp_clk) begin
       if (snoop_in_valid) begin
         snp_addr_q <= snoop_in_addr;
         snp_uqid_q <= snoop_in_uqid;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rsp_clk) begin
       if (|response_in_valid) begin
         rsp_opcode_q <= response_in_opcode;
         rsp_cqid_q <= response_in_cqid;
@@ -203,19 +221,14 @@ module tub_link_merge
 
   // requests and grants
 
-  // request input registers
+  // request input registers, in the lane blocks below
+  logic [LANES-1:0][SLICES-1:0] request_in;
   logic [LANES-1:0][SLICES-1:0] request_seen;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_seen <= '0;
-    end else begin
-      request_seen[LANE_OWN] <= request_own;
-      request_seen[LANE_EVICT] <= request_evict;
-      request_seen[LANE_DATA] <= request_data;
-      request_seen[LANE_RSP] <= request_rsp;
-    end
-  end
+  assign request_in[LANE_OWN] = request_own;
+  assign request_in[LANE_EVICT] = request_evict;
+  assign request_in[LANE_DATA] = request_data;
+  assign request_in[LANE_RSP] = request_rsp;
 
   // Link credits are counted straight from the ports, without an input
   // register, because every cycle in the credit loop costs link credits at
@@ -237,18 +250,25 @@ module tub_link_merge
   // the other row. Its staging places come back only with its grants, so plain
   // round robin starves a slice that takes a third of the stream or more.
   // The request register is counted at once to take a cycle out of that loop.
+  // A slice that has waited URGENT_AGE cycles since its last grant is urgent as
+  // well, so that a lone message is not held behind the backlog of the others
+  // for as long as the link's credits come slower than they ask.
   localparam int URGENT_COUNT = 2;
+  localparam int URGENT_AGE = 31;
+  localparam int AGE_BITS = $clog2(URGENT_AGE + 1);
 
   logic [LANES-1:0][SLICES-1:0] urgent;
   logic [LANES-1:0][SLICES-1:0] candidate;
   logic [LANES-1:0][1:0]        row_urgent;
+  logic [LANES-1:0][SLICES-1:0][AGE_BITS-1:0] age;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < SLICES; s++) begin
         waiting[l][s] = (queued[l][s] != '0) || request_seen[l][s];
         urgent[l][s] = (queued[l][s] >= COUNT_BITS'(URGENT_COUNT))
-                       || (request_seen[l][s] && queued[l][s] == COUNT_BITS'(URGENT_COUNT - 1));
+                       || (request_seen[l][s] && queued[l][s] == COUNT_BITS'(URGENT_COUNT - 1))
+                       || (age[l][s] == AGE_BITS'(URGENT_AGE));
       end
       for (int r = 0; r < 2; r++) begin
         row_urgent[l][r] = |urgent[l][r*COLUMNS +: COLUMNS];
@@ -382,13 +402,8 @@ module tub_link_merge
     end
   end
 
-  logic [SLICES-1:0][LANES-1:0] grant_register;
-
-  // Clock of the arbiter state and the message counts. Each of them changes
-  // only while a request comes in or a message waits: a grant needs a waiting
-  // message, and a count changes only on a request or a grant. The grant
-  // register and its delay lines launch the paths to the slices and stay on
-  // the core clock, whose tree reaches them with the least insertion.
+  // Clock of the arbiter state. It changes only while a message waits, since a
+  // grant needs a waiting message.
   logic count_clk;
 
   tub_clock_gate u_count_gate (
@@ -423,19 +438,54 @@ module tub_link_merge
     end
   end
 
-  // message counts
-  always_ff @(posedge count_clk) begin
-    if (!rst_n) begin
-      queued <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
+  // Lane registers: request inputs, message counts, waiting ages and grants.
+  // Each lane has its own gate, open while a request comes in, a message
+  // waits or a grant is still in the register.
+  logic [SLICES-1:0][LANES-1:0] grant_register;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic                            lane_clk;
+    logic [SLICES-1:0]               lane_granted;
+    logic [SLICES-1:0][COUNT_BITS-1:0] lane_queued;
+    logic [SLICES-1:0][AGE_BITS-1:0] lane_age;
+    logic [SLICES-1:0]               lane_seen;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      assign grant_register[s][l] = lane_granted[s];
+    end
+
+    tub_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      ((|request_in[l]) | (|waiting[l]) | (|lane_granted) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        lane_seen <= '0;
+        lane_queued <= '0;
+        lane_age <= '0;
+        lane_granted <= '0;
+      end else begin
+        lane_seen <= request_in[l];
+        lane_granted <= grant_now[l];
         for (int s = 0; s < SLICES; s++) begin
           if (request_seen[l][s] != grant_now[l][s]) begin
-            queued[l][s] <= grant_now[l][s] ? queued[l][s] - 1'b1 : queued[l][s] + 1'b1;
+            lane_queued[s] <= grant_now[l][s] ? lane_queued[s] - 1'b1 : lane_queued[s] + 1'b1;
+          end
+          if (!waiting[l][s] || grant_now[l][s]) begin
+            lane_age[s] <= '0;
+          end else if (lane_age[s] != AGE_BITS'(URGENT_AGE)) begin
+            lane_age[s] <= lane_age[s] + 1'b1;
           end
         end
       end
     end
+
+    assign request_seen[l] = lane_seen;
+    assign queued[l] = lane_queued;
+    assign age[l] = lane_age;
   end
 
   // Expected arrivals: every grant shows up at the east end six cycles after it
@@ -448,16 +498,18 @@ module tub_link_merge
   logic [LANES-1:0][1:0] arrival_seen;
   logic [LANES-1:0][1:0] withdrawn;
 
-  tub_delay_line #(
-    .STAGES (ARRIVAL_STAGES),
-    .WIDTH  (LANES * 2)
-  ) u_arrival_delay (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .data_in     (row_granted),
-    .data_out    (arrival_expected)
-  );
+  for (genvar l = 0; l < LANES; l++) begin : g_arrival
+    tub_delay_line #(
+      .STAGES (ARRIVAL_STAGES),
+      .WIDTH  (2)
+    ) u_arrival_delay (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .data_in     (row_granted[l]),
+      .data_out    (arrival_expected[l])
+    );
+  end
 
   assign arrival_seen[LANE_OWN] = egress_own_valid;
   assign arrival_seen[LANE_EVICT] = egress_evict_valid;
@@ -473,7 +525,18 @@ module tub_link_merge
   assign request_withdrawn = LINK_CREDIT_BITS'(withdrawn[LANE_OWN][0]) + LINK_CREDIT_BITS'(withdrawn[LANE_OWN][1])
                              + LINK_CREDIT_BITS'(withdrawn[LANE_EVICT][0]) + LINK_CREDIT_BITS'(withdrawn[LANE_EVICT][1]);
 
-  always_ff @(posedge clk) begin
+  // The counts change only on a returned credit, a withdrawn slot or a grant,
+  // and a grant needs a waiting message.
+  logic credit_clk;
+
+  tub_clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      ((|request_credit_in) | response_credit_in | data_credit_in | (|withdrawn) | (|waiting) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     if (!rst_n) begin
       request_credits <= '0;
       response_credits <= '0;
@@ -487,19 +550,6 @@ module tub_link_merge
     end
   end
 
-  // grant register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_register <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int l = 0; l < LANES; l++) begin
-          grant_register[s][l] <= grant_now[l][s];
-        end
-      end
-    end
-  end
-
   // Grant delay: the slice in column c is 3 - c hops from the east edge, so
   // its grant waits c cycles to give every column the same arrival time.
   logic [SLICES-1:0][LANES-1:0] grant_delayed;
@@ -510,8 +560,7 @@ module tub_link_merge
     end else begin : g_delayed
       tub_delay_line #(
         .STAGES (s % COLUMNS),
-        .WIDTH  (LANES),
-        .GATED  (1'b0)
+        .WIDTH  (LANES)
       ) u_grant_delay (
         .clk         (clk),
         .rst_n       (rst_n),

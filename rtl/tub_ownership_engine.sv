@@ -1,5 +1,5 @@
 // Ownership-request engine of one slice. Every new entry asks for a RdOwnNoData;
-// a picker takes one such entry per cycle, reads its key in the next cycle into a
+// a round-robin picker takes one such entry per cycle, reads its key in the next cycle into a
 // short staging queue, and the messages leave that queue on grants. GO_E answers of both response slots are decoded
 // here into per-entry events for the table.
 module tub_ownership_engine
@@ -20,6 +20,7 @@ module tub_ownership_engine
   input  logic [TABLE_ENTRIES-1:0]               entry_need_own,
   output logic [TABLE_ENTRIES-1:0]               own_pick,
   output logic                                   key_port_claim,
+  input  logic                                   key_port_yield,
 
   // key read of the picked entry, shared with the eviction picker
   output logic                                   key_read_valid,
@@ -62,14 +63,19 @@ module tub_ownership_engine
 
   assign own_candidates = entry_pending & entry_need_own;
 
-  tub_find_first #(.WIDTH(TABLE_ENTRIES)) u_own_search (
+  tub_rotate_pick #(.WIDTH(TABLE_ENTRIES)) u_own_search (
+    .clk     (clk),
+    .rst_n   (rst_n),
     .request (own_candidates),
+    .take    (own_take),
     .found   (own_found),
     .index   (own_index),
     .onehot  (own_onehot)
   );
 
-  assign own_take = own_found && ((staging_count + STAGING_COUNT_BITS'(pick_valid_q)) < STAGING_COUNT_BITS'(STAGING_DEPTH));
+  // the key port goes to the eviction picker for a cycle after it was refused
+  assign own_take = own_found && !key_port_yield
+                    && ((staging_count + STAGING_COUNT_BITS'(pick_valid_q)) < STAGING_COUNT_BITS'(STAGING_DEPTH));
 
   assign own_pick = own_take ? own_onehot : '0;
 

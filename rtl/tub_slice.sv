@@ -348,11 +348,16 @@ module tub_slice
 
   logic snoop_busy_any;
 
+  // Only the slice that a snoop's address selects can hold its line, so the
+  // others leave their snoop clock closed.
+  logic snoop_here;
+
+  assign snoop_here = host_snp_valid && (host_snp_addr[2:0] == slice_id_q);
+
   tub_snoop_responder u_snoop_responder (
     .clk              (snoop_clk),
     .rst_n            (rst_n),
-    .slice_id         (slice_id_q),
-    .host_snp_valid   (host_snp_valid),
+    .host_snp_valid   (snoop_here),
     .host_snp_addr    (host_snp_addr),
     .host_snp_uqid    (host_snp_uqid),
     .snoop_lookup     (snoop_lookup),
@@ -392,6 +397,7 @@ module tub_slice
 
   // key read port, shared by the two pickers
   logic                      key_port_claim;
+  logic                      key_port_yield;
   logic                      own_key_read;
   logic [ENTRY_BITS-1:0]     own_key_index;
   logic [ENTRY_BITS-1:0]     evict_key_index;
@@ -416,6 +422,7 @@ module tub_slice
     .entry_need_own  (entry_need_own),
     .own_pick        (own_pick),
     .key_port_claim  (key_port_claim),
+    .key_port_yield  (key_port_yield),
     .key_read_valid  (own_key_read),
     .key_read_index  (own_key_index),
     .key_read_data   (key_read_data),
@@ -471,6 +478,7 @@ module tub_slice
     .withdraw_entry      (withdraw_entry),
     .evict_waiting       (evict_waiting),
     .key_port_claim      (key_port_claim),
+    .key_port_yield      (key_port_yield),
     .key_read_index      (evict_key_index),
     .key_read_data       (key_read_data),
     .evict_pick          (evict_pick),
@@ -495,6 +503,22 @@ module tub_slice
     .evict_cqid          (evict_cqid)
   );
 
+  // A write-back read waits while a snoop reads a line, so that it never frees an
+  // entry ahead of the snoop's read. Once it has been held back it goes first at
+  // the next read, unless a snoop still reads its own entry.
+  logic pull_turn_q;
+  logic pull_first;
+
+  assign pull_first = pull_turn_q && pull_read_request && !snoop_read_entries[pull_read_entry];
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n || pull_read_accept) begin
+      pull_turn_q <= 1'b0;
+    end else if (pull_read_request && snoop_read_waiting) begin
+      pull_turn_q <= 1'b1;
+    end
+  end
+
   // data store
   logic                 data_valid;
   logic [QID_BITS-1:0]  data_qid;
@@ -511,11 +535,11 @@ module tub_slice
     .line_pending       (line_pending),
     .write_enable       (write_enable),
     .write_index        (write_index),
-    .snoop_read_request (snoop_read_request),
+    .snoop_read_request (snoop_read_request && !pull_first),
     .snoop_read_entry   (snoop_read_entry),
     .snoop_read_qid     (snoop_read_qid),
     .snoop_read_accept  (snoop_read_accept),
-    .pull_read_request  (pull_read_request && !snoop_read_waiting),
+    .pull_read_request  (pull_read_request && (!snoop_read_waiting || pull_first)),
     .pull_read_entry    (pull_read_entry),
     .pull_read_qid      (pull_read_qid),
     .pull_read_bogus    (pull_read_bogus),
@@ -589,10 +613,10 @@ module tub_slice
   assign data_enable = line_lookup || read_inflight;
 
   // The snoop responder and the table's snoop hit register change only on a new
-  // snoop, a response grant, or while the responder is busy (its own registers
-  // say so); the boundary registers of the host responses, grants and outcomes
+  // snoop of this slice, a response grant, or while the responder is busy (its
+  // own registers say so); the boundary registers of the host responses, grants and outcomes
   // only on a new input or while one is held. Both run in reset.
-  assign snoop_enable = !rst_n || host_snp_valid || grant_rsp_q || snoop_busy_any;
+  assign snoop_enable = !rst_n || snoop_here || grant_rsp_q || snoop_busy_any;
   assign boundary_enable = !rst_n || (|host_rsp_valid) || grant_own || grant_evict || grant_data || grant_rsp
                            || (|outcome_commit) || (|outcome_abort) || (|response_valid_q) || grant_own_q
                            || grant_evict_q || grant_data_q || grant_rsp_q || (|outcome_commit_q)

@@ -10,11 +10,13 @@ module tub_snoop_responder
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
-  input  logic [2:0]                             slice_id,
 
   // snoop from the link
   input  logic                                   host_snp_valid,
+  // the slice bits were decoded by the slice
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [LINE_ADDR_BITS-1:0]              host_snp_addr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [QID_BITS-1:0]                    host_snp_uqid,
 
   // table lookup
@@ -74,7 +76,7 @@ module tub_snoop_responder
 
   // snoop address register
   logic                      snoop_valid_q;
-  logic [LINE_ADDR_BITS-1:0] snoop_addr_q;
+  logic [KEY_BITS-1:0]       snoop_key_q;
   logic [QID_BITS-1:0]       snoop_uqid_q;
 
   always_ff @(posedge clk) begin
@@ -87,13 +89,14 @@ module tub_snoop_responder
 
   always_ff @(posedge clk) begin
     if (host_snp_valid) begin
-      snoop_addr_q <= host_snp_addr;
+      snoop_key_q <= host_snp_addr[LINE_ADDR_BITS-1:3];
       snoop_uqid_q <= host_snp_uqid;
     end
   end
 
-  assign snoop_lookup = snoop_valid_q && (snoop_addr_q[2:0] == slice_id);
-  assign snoop_key = snoop_addr_q[LINE_ADDR_BITS-1:3];
+  // the slice passes only snoops whose address selects it
+  assign snoop_lookup = snoop_valid_q;
+  assign snoop_key = snoop_key_q;
 
   // hit vector stage
   logic                 hit_valid_q;
@@ -230,10 +233,35 @@ module tub_snoop_responder
     assign insert_after[s] = |(hit & slot_entry_mask[s]);
   end
 
-  // free and ready slots, lowest index first
+  // Free slots lowest first. Reads and responses go in turn from the slot after
+  // the last one served, so a steady run of snoops cannot hold one back.
+  logic [QUEUE_SLOTS-1:0] read_above_q;
+  logic [QUEUE_SLOTS-1:0] respond_above_q;
+  logic [QUEUE_SLOTS-1:0] read_upper;
+  logic [QUEUE_SLOTS-1:0] respond_upper;
+
+  assign read_upper = slot_readable & read_above_q;
+  assign respond_upper = slot_responding & respond_above_q;
+
   assign insert_onehot = slot_empty & ~(slot_empty - 1'b1);
-  assign read_onehot = slot_readable & ~(slot_readable - 1'b1);
-  assign respond_onehot = slot_responding & ~(slot_responding - 1'b1);
+  assign read_onehot = (read_upper != '0) ? (read_upper & ~(read_upper - 1'b1))
+                                          : (slot_readable & ~(slot_readable - 1'b1));
+  assign respond_onehot = (respond_upper != '0) ? (respond_upper & ~(respond_upper - 1'b1))
+                                                : (slot_responding & ~(slot_responding - 1'b1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_above_q <= '0;
+      respond_above_q <= '0;
+    end else begin
+      if (read_accept) begin
+        read_above_q <= ~((read_onehot << 1) - QUEUE_SLOTS'(1));
+      end
+      if (respond_drain) begin
+        respond_above_q <= ~((respond_onehot << 1) - QUEUE_SLOTS'(1));
+      end
+    end
+  end
   assign insert_found = |slot_empty;
   assign read_found = |slot_readable;
   assign respond_found = |slot_responding;
