@@ -4,7 +4,9 @@
 #   whose loads include a clock gate's enable, since the gates are kept untouched);
 # - a slice input pin over its slew limit, on a net driven straight by another slice's output pin, gets a buffer
 #   next to the driving pin: the driver lies inside the slice, and a buffer's input takes that slew, which the
-#   receiving slice's pin does not.
+#   receiving slice's pin does not;
+# - any other pin over its slew limit, at the end of a long wire that the ECO's repair left whole, gets a buffer
+#   halfway along the wire.
 # The stage fails when any slew, capacitance or fanout violator is left.
 
 source [file join [file dirname [info script]] load.tcl]
@@ -107,6 +109,33 @@ foreach pin [lsort -unique $over] {
   set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [list $pin] -location [list $x $y] \
     -buffer_name slew_buffer -net_name slew_net]
   $net setDoNotTouch $kept
+  puts "fix: $pin over its slew limit, driven by [[$driver getInst] getName]/[[$driver getMTerm] getName];\
+ [get_full_name $buffer] inserted"
+  lappend touched [$net getName] [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+}
+
+# Other pins over their slew limit sit at the end of a long wire that repair could not split;
+# a buffer halfway along it takes the pin.
+with_output_to_variable report {report_check_types -max_slew -violators}
+set over {}
+foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  if {![regexp {^u_slice\d+/} $pin]} {
+    lappend over $pin
+  }
+}
+foreach pin [lsort -unique $over] {
+  set iterm [$block findITerm $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "fix: $pin is over its slew limit on a net without a driving cell"
+  }
+  lassign [iterm_location $driver] dx dy
+  lassign [iterm_location $iterm] lx ly
+  set x [expr {($dx + $lx) / 2.0 / $dbu}]
+  set y [expr {($dy + $ly) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name slew_buffer -net_name slew_net]
   puts "fix: $pin over its slew limit, driven by [[$driver getInst] getName]/[[$driver getMTerm] getName];\
  [get_full_name $buffer] inserted"
   lappend touched [$net getName] [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
