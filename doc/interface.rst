@@ -1128,7 +1128,8 @@ carries the rest.
      - in
      - 1, 40, 12
      - channel
-     - Snoop, sent to all eight slices in the same cycle (from the transport register's copy for the slice's column)
+     - Snoop, from the transport register's copy for the slice's column. The valid is set only in the slice that
+       the snoop's address selects (address bits 2 to 0 equal to the slice number)
    * - ``host_rsp_valid``, ``_opcode``, ``_cqid``, ``_uqid``
      - in
      - 2, 6, 24, 24

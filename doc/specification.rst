@@ -478,7 +478,8 @@ Host messages
 
 The link merge takes snoops and H2D responses into its input registers and sends them to all eight slices through one
 transport register, so every slice gets each message in the same cycle: port cycle 0, merge input register cycle 1,
-transport register cycle 2, slice input register cycle 3, table updated for cycle 4. The transport register is built
+transport register cycle 2, slice input register cycle 3, table updated for cycle 4. A snoop's valid goes only to the slice that its
+address selects, because no other slice can hold the line, so the other seven keep their snoop clocks closed. The transport register is built
 as four equal copies loaded from the same input register, one for the two slices of each column, so that each copy
 lies at its column and no wire from it to a slice crosses more than one column. A response and a snoop that reach
 a slice in the same cycle are applied response first. The latency is well inside the bound of 8 cycles in Interface,

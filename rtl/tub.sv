@@ -182,7 +182,7 @@ module tub
   logic [SLICES-1:0][QID_BITS-1:0]        egress_out_rsp_uqid;
 
   // host messages, one copy for the two slices of each column
-  logic [3:0]                             host_snp_valid;
+  logic [SLICES-1:0]                      host_snp_valid;
   logic [3:0][LINE_ADDR_BITS-1:0]         host_snp_addr;
   logic [3:0][QID_BITS-1:0]               host_snp_uqid;
   logic [3:0][1:0]                        host_rsp_valid;
@@ -731,7 +731,7 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[4]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[4]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[4]),
-    .host_snp_valid         (host_snp_valid[0]),
+    .host_snp_valid         (host_snp_valid[4]),
     .host_snp_addr          (host_snp_addr[0]),
     .host_snp_uqid          (host_snp_uqid[0]),
     .host_rsp_valid         (host_rsp_valid[0]),
@@ -800,7 +800,7 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[5]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[5]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[5]),
-    .host_snp_valid         (host_snp_valid[1]),
+    .host_snp_valid         (host_snp_valid[5]),
     .host_snp_addr          (host_snp_addr[1]),
     .host_snp_uqid          (host_snp_uqid[1]),
     .host_rsp_valid         (host_rsp_valid[1]),
@@ -869,7 +869,7 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[6]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[6]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[6]),
-    .host_snp_valid         (host_snp_valid[2]),
+    .host_snp_valid         (host_snp_valid[6]),
     .host_snp_addr          (host_snp_addr[2]),
     .host_snp_uqid          (host_snp_uqid[2]),
     .host_rsp_valid         (host_rsp_valid[2]),
@@ -938,7 +938,7 @@ module tub
     .egress_out_rsp_valid   (egress_out_rsp_valid[7]),
     .egress_out_rsp_opcode  (egress_out_rsp_opcode[7]),
     .egress_out_rsp_uqid    (egress_out_rsp_uqid[7]),
-    .host_snp_valid         (host_snp_valid[3]),
+    .host_snp_valid         (host_snp_valid[7]),
     .host_snp_addr          (host_snp_addr[3]),
     .host_snp_uqid          (host_snp_uqid[3]),
     .host_rsp_valid         (host_rsp_valid[3]),

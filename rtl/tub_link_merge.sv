@@ -51,8 +51,8 @@ module tub_link_merge
   input  logic                          lnk_d2h_data_credit,
 
   // snoops and responses to all slices
-  // four equal copies, [c] for the two slices of column c
-  output logic [3:0]                        host_snp_valid,
+  // four copies, [c] for the two slices of column c; a snoop's valid goes only to its slice
+  output logic [SLICES-1:0]                 host_snp_valid,
   output logic [3:0][LINE_ADDR_BITS-1:0]    host_snp_addr,
   output logic [3:0][QID_BITS-1:0]          host_snp_uqid,
   output logic [3:0][1:0]                   host_rsp_valid,
@@ -158,7 +158,8 @@ module tub_link_merge
   // copies: one for the two slices of each column, so that each copy lies at its
   // column and no wire from it to a slice crosses more than one column.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_host
-    logic                      snp_valid_q;
+    logic [1:0]                snp_valid_q;
+    logic                      snp_column;
     logic [LINE_ADDR_BITS-1:0] snp_addr_q;
     logic [QID_BITS-1:0]       snp_uqid_q;
     logic [1:0]                rsp_valid_q;
@@ -166,12 +167,17 @@ module tub_link_merge
     logic [2*QID_BITS-1:0]     rsp_cqid_q;
     logic [2*QID_BITS-1:0]     rsp_uqid_q;
 
+    // Only the slice that the address selects can hold the line, so the other
+    // slices never see the snoop and keep their snoop clocks closed.
+    assign snp_column = snoop_in_valid && (snoop_in_addr[1:0] == 2'(c));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        snp_valid_q <= 1'b0;
+        snp_valid_q <= '0;
         rsp_valid_q <= '0;
       end else begin
-        snp_valid_q <= snoop_in_valid;
+        snp_valid_q[0] <= snp_column && !snoop_in_addr[2];
+        snp_valid_q[1] <= snp_column && snoop_in_addr[2];
         rsp_valid_q <= response_in_valid;
       end
     end
@@ -181,7 +187,7 @@ module tub_link_merge
 
     tub_clock_gate u_snp_gate (
       .clk         (clk),
-      .enable      (snoop_in_valid),
+      .enable      (snp_column),
       .test_enable (test_enable),
       .gated_clk   (snp_clk)
     );
@@ -194,7 +200,7 @@ module tub_link_merge
     );
 
     always_ff @(posedge snp_clk) begin
-      if (snoop_in_valid) begin
+      if (snp_column) begin
         snp_addr_q <= snoop_in_addr;
         snp_uqid_q <= snoop_in_uqid;
       end
@@ -208,7 +214,8 @@ module tub_link_merge
       end
     end
 
-    assign host_snp_valid[c] = snp_valid_q;
+    assign host_snp_valid[c] = snp_valid_q[0];
+    assign host_snp_valid[c + COLUMNS] = snp_valid_q[1];
     assign host_snp_addr[c] = snp_addr_q;
     assign host_snp_uqid[c] = snp_uqid_q;
     assign host_rsp_valid[c] = rsp_valid_q;

@@ -348,16 +348,10 @@ module tub_slice
 
   logic snoop_busy_any;
 
-  // Only the slice that a snoop's address selects can hold its line, so the
-  // others leave their snoop clock closed.
-  logic snoop_here;
-
-  assign snoop_here = host_snp_valid && (host_snp_addr[2:0] == slice_id_q);
-
   tub_snoop_responder u_snoop_responder (
     .clk              (snoop_clk),
     .rst_n            (rst_n),
-    .host_snp_valid   (snoop_here),
+    .host_snp_valid   (host_snp_valid),
     .host_snp_addr    (host_snp_addr),
     .host_snp_uqid    (host_snp_uqid),
     .snoop_lookup     (snoop_lookup),
@@ -613,10 +607,10 @@ module tub_slice
   assign data_enable = line_lookup || read_inflight;
 
   // The snoop responder and the table's snoop hit register change only on a new
-  // snoop of this slice, a response grant, or while the responder is busy (its
-  // own registers say so); the boundary registers of the host responses, grants and outcomes
+  // snoop, a response grant, or while the responder is busy (its own registers
+  // say so); the boundary registers of the host responses, grants and outcomes
   // only on a new input or while one is held. Both run in reset.
-  assign snoop_enable = !rst_n || snoop_here || grant_rsp_q || snoop_busy_any;
+  assign snoop_enable = !rst_n || host_snp_valid || grant_rsp_q || snoop_busy_any;
   assign boundary_enable = !rst_n || (|host_rsp_valid) || grant_own || grant_evict || grant_data || grant_rsp
                            || (|outcome_commit) || (|outcome_abort) || (|response_valid_q) || grant_own_q
                            || grant_evict_q || grant_data_q || grant_rsp_q || (|outcome_commit_q)

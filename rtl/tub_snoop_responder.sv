@@ -13,7 +13,7 @@ module tub_snoop_responder
 
   // snoop from the link
   input  logic                                   host_snp_valid,
-  // the slice bits were decoded by the slice
+  // the link merge sends a slice only the snoops whose address selects it
   // verilator lint_off UNUSEDSIGNAL
   input  logic [LINE_ADDR_BITS-1:0]              host_snp_addr,
   // verilator lint_on UNUSEDSIGNAL
@@ -94,7 +94,6 @@ module tub_snoop_responder
     end
   end
 
-  // the slice passes only snoops whose address selects it
   assign snoop_lookup = snoop_valid_q;
   assign snoop_key = snoop_key_q;
 
