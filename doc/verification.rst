@@ -66,9 +66,14 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        in slice 3, a third in slice 0, a quarter in slice 3, and half in slice 3 and in slice 7, the most that the
        Throughput rule allows a slice (16-line transactions), the host answering in 6 cycles, or in 4 (slice 7 alone,
        and the half streams once more), and D2H credits back after 2, lines taken and written back counted in two windows of 1,000 cycles
-       (``+test=egress_rate`` alone)
+       (``+test=egress_rate`` alone). A lone line of a quiet slice (slices 2 and 3, and 6 with 4 and 5 busy) behind a
+       stream on two other slices whose 2 request credits come back 16 cycles after use must send its RdOwnNoData
+       within 400 cycles, and with 2 data credits a snoop's data beat from an Evicting line must leave within 400
+       cycles (``+test=lone_messages``). In a 4,000-cycle stream of consecutive lines with the host answering after
+       113 to 120 cycles, every line committed in the first half must get its DirtyEvict, none after more than
+       2,000 cycles (``+test=evict_order``)
      - ``single_slice_lines_per_kcycle``; egress streams at least 380 each way for slice 7 alone and 1,000 for the
-       others
+       others; the lone waits and the longest wait for a DirtyEvict
    * - snoop_race
      - Snoops against fill, GO_E, vote, commit and write-back. GO_E withheld for one line while its partner line is
        snooped. Snoop on an Evicting line, a new use of that line (a conflict, since the entry is kept), then
@@ -79,8 +84,10 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        from a core reset, and each such transaction must abort. Every entry of slice 0 also holds an Evicting line
        that is snooped while its write pull is held, in a table full of committed lines. Each such entry must be kept,
        so new uses of those lines wait while the table is full and conflict once one write pull has freed an entry,
-       and every write pull then returns ``bogus`` data
-     -
+       and every write pull then returns ``bogus`` data. A snoop of an Evicting line (slices 3 and 0), or its
+       GO_WritePull (slices 7 and 0), 50 cycles into 1,000 repeats of another line of the same slice must be answered
+       with its data within 200 cycles, and the repeated line must then commit (``+test=read_behind_repeats``)
+     - The waits behind the repeats
    * - abort_race
      - Snoop abort mid-stream, then immediate tag reuse. Abort with GO_E delayed, then reallocation. Abort with lines
        in flight to far slices. Abort after the closing has passed. Ready vote in flight during an abort
