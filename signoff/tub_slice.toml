@@ -56,6 +56,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Input bits that the design ignores
+[[allow]]
+what = "unread_input"
+names = ["host_snp_addr[0]", "host_snp_addr[1]", "host_snp_addr[2]"]
+reason = "the link merge raises a snoop's valid only at the slice that address bits 2:0 select, so the slice does not decode them"
+
 # Crossings: every slice port is timed on clk or scan_clk, so only the mode pins remain
 [[crossing]]
 scheme = "static"

@@ -69,9 +69,10 @@ set setup_margin 10
 # last repairs, each time up to the margin and only where an end misses it.
 # Padding every end on estimates at each stage had cost over 4,000 cells a
 # level (run 20). The margin covers the flow's difference from sign-off, which
-# read hold 0.8 ps worse in the slice and 2.3 ps better in the top (run 20).
+# read the slice's hold up to 4 ps worse, at egress inputs and the SRAM's write
+# data (run 28; 0.8 ps in run 20).
 set hold_repair_stages {7_clock_tree 9_eco}
-set hold_margin 3
+set hold_margin 6
 # The routed slice's last setup repairs, and leakage recovery after them, aim
 # higher: sign-off read the egress data inputs' paths, each a port buffer and
 # two small inverters, 16 ps worse than the flow's own extraction (run 26).
