@@ -71,7 +71,10 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        within 400 cycles, and with 2 data credits a snoop's data beat from an Evicting line must leave within 400
        cycles (``+test=lone_messages``). In a 4,000-cycle stream of consecutive lines with the host answering after
        113 to 120 cycles, every line committed in the first half must get its DirtyEvict, none after more than
-       2,000 cycles (``+test=evict_order``)
+       2,000 cycles (``+test=evict_order``). RdOwnNoData and DirtyEvicts of one slice that resume after a stall, with
+       entries waiting on both sides of the last one chosen, must name the waiting entries in turn from the entry
+       after it (``+test=pick_order``); the stalls come from a link that returns no request credits and from 16
+       DirtyEvicts whose write pulls are held
      - ``single_slice_lines_per_kcycle``; egress streams at least 380 each way for slice 7 alone and 1,000 for the
        others; the lone waits and the longest wait for a DirtyEvict
    * - snoop_race
