@@ -10,8 +10,9 @@ hazards of the slice's control clock gate, which was added later for idle power,
 16; they were worked through when the gates were added, and the gates have not had an independent review yet. Rows 25
 to 28 are faults of release 1.1 against its own Interface, found after it was laid out; their fixes (run 25) have not
 had an independent review yet either. Row 29 is a fault of run 25's egress repair at the edge of the Throughput rule,
-found after that run was laid out; its fix (run 26) has not had an independent review yet. Every fix is part of the
-Specification and the Interface.
+found after that run was laid out; its fix (run 26) has not had an independent review yet. Rows 30 to 32 are fixed
+choices that let one requester wait without end, and row 33 the idle power that run 26 took over its limit; their
+fixes (run 28) have not had an independent review yet. Every fix is part of the Specification and the Interface.
 
 Bench runs are named by their ``+test`` argument (Verification, Bench runs). The message model and the pipeline model
 are the two protocol models.
@@ -229,3 +230,34 @@ are the two protocol models.
      - minor
      - Six data places.
      - Bench run capacity (its half streams, ``+test=egress_rate`` alone).
+   * - 30
+     - The link merge served slices with two or more queued messages first. With the D2H request credits coming back
+       slower than two busy slices asked for them, a lone RdOwnNoData of a third slice, or a lone data beat with the
+       data credits short, was never granted while the stream lasted, so its transaction or snoop did not complete.
+     - serious
+     - A slice that has waited 31 cycles since its last grant in a lane counts as urgent too, and urgent slices and
+       rows take turns.
+     - Bench run capacity (``+test=lone_messages`` alone).
+   * - 31
+     - The line store's port takes line writes first. Repeated lines and lines of an aborted transaction take no
+       entry, so a stream of them written in every cycle held a snoop's line read, or a write-back read, for as long
+       as it lasted (966 cycles behind 1,000 repeats).
+     - serious
+     - After 32 cycles of line writes in a row with a read waiting, the slice holds its credits back with
+       ``credit_pending`` high, so the distributor stops its lines without a capacity abort. Snoop and write-back
+       reads take turns, and so do the pickers on the key read port.
+     - Bench run snoop_race (``+test=read_behind_repeats`` alone).
+   * - 32
+     - The eviction picker took the lowest Committed entry each time a DirtyEvict place freed. With the host
+       answering after 113 to 120 cycles, new commits kept lower entries Committed and higher ones waited for their
+       DirtyEvict for as long as the stream lasted. The RdOwnNoData picker and the snoop queue chose the same way.
+     - serious
+     - Round-robin pickers over the table, from the entry after the last one picked, and over the snoop queue.
+     - Bench run capacity (``+test=evict_order`` alone).
+   * - 33
+     - Idle power was 15.1% of full load at SS (run 26), over the 15% limit. Every snoop of the idle run opened the
+       snoop clock of all eight slices, and the top's core tree reached 486 flops that loaded every cycle.
+     - serious
+     - The link merge sends a snoop's valid only to its slice. The top's pipelines of requests, grants, credits and
+       outcomes run on gates that close when nothing is in flight.
+     - The project's idle-power check (``make checks``).
