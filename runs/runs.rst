@@ -330,3 +330,44 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 3,592 and eight slices
+   * - 27
+     - 2026-12-26
+     - tub
+     - bounded waits and idle gates; stopped in the fix stage on two long wires over their slew limit
+     - +36.2 (flow)
+     - 0
+     - +3.6 (flow)
+     - 0
+     - 0
+     - \-
+   * - 28
+     - 2026-12-26
+     - tub_slice
+     - snoop decoded in the merge; whole sign-off (FAIL: hold -1.0 ps at FF, three unread snoop address bits); idle
+       power 11.7%
+     - +6.5
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - \-
+   * - 29
+     - 2026-12-26
+     - tub_slice
+     - hold repaired to 6 ps; whole sign-off (PASS)
+     - +11.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 9,964
+   * - 29
+     - 2026-12-26
+     - tub
+     - whole sign-off (PASS); idle power 11.7%
+     - +45.1
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 3,672 and eight slices
