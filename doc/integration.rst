@@ -12,7 +12,7 @@ Hand-off views
 ``make handoff`` writes every view of both levels into ``build/handoff``, taken from the final databases as they stand:
 it never starts the layout flow, and it fails when a view's source is missing or older than the layout it describes
 (the scan maps, the sign-off runs, the IR checks). Run ``make signoff`` first, which builds both layouts from a clean
-checkout, signs them off and runs the project's own checks; ``make handoff`` then took 10 minutes on the layouts of run 26. Nothing
+checkout, signs them off and runs the project's own checks; ``make handoff`` then took 15 minutes on the layouts of run 29. Nothing
 under ``build/`` is committed. ``build/handoff/manifest.csv`` lists each file with its level, its contents, the
 script and sources that made it, the layout stage, the commit and whether the checkout was clean, its size and its
 SHA-256.
@@ -125,7 +125,7 @@ straps and lands on that rail's M9 strap. Sign-off and the own IR checks feed th
 Fewer or coarser bumps raise the top's drop at once: fed at one bump a rail, the top's drop in function reads over
 190%.
 
-Static IR drop on the final layouts of run 26, at SS, at 1.25 times peak power, each level against its share of the
+Static IR drop on the final layouts of run 29, at SS, at 1.25 times peak power, each level against its share of the
 specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir`` with random data in every chain):
 
 .. list-table::
@@ -137,15 +137,15 @@ specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir
      - ``tub`` (share 2.0%)
      - Sum (limit 3%)
    * - Function
-     - 0.242% (VDD)
-     - 1.384% (VSS)
-     - 1.626%
+     - 0.258% (VDD)
+     - 1.656% (VDD)
+     - 1.913%
    * - Shift
-     - 0.058% (VDD)
-     - 0.897% (VDD)
-     - 0.954%
+     - 0.048% (VDD)
+     - 0.919% (VDD)
+     - 0.967%
 
-Sign-off's own IR check reads 1.104% at the top at its workload power (run 26). The slice is drawn alone from its
+Sign-off's own IR check reads 1.342% at the top at its workload power (run 29). The slice is drawn alone from its
 supply pins, at the power of the busiest slice in the workload (12.39 mW with its SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
 
 Each figure is a static drop with ideal supplies at the bumps. The chip's drop from its supply to the bumps is not
@@ -159,7 +159,7 @@ builds its own clock tree from each clock pin. The port budgets count from each 
 registers (Specification, Budgets), so the chip balances its own registers on a port path against that arrival; the
 timing models carry the insertion delays in their arcs. For planning the chip's clocks and the tester, ``make handoff`` writes the insertion
 delays of the whole block, flat, with both levels' netlists and routed parasitics, to ``tub_clocks.txt``. From the
-final layouts of run 26 (early and late arrivals under the constraints' derates, in ps from the clock's edge at its
+final layouts of run 29 (early and late arrivals under the constraints' derates, in ps from the clock's edge at its
 pin):
 
 .. list-table::
@@ -173,44 +173,44 @@ pin):
      - FF
    * - ``clk``
      - func
-     - 75,940 registers of both levels and the 16 SRAMs
-     - 513.3 to 661.8
-     - 297.2 to 392.1
+     - 77,040 registers of both levels and the 16 SRAMs
+     - 492.5 to 627.2
+     - 284.7 to 373.7
    * - ``pclk``
      - func
      - 73 APB registers of the top
-     - 131.0 to 156.3
-     - 73.9 to 89.4
+     - 166.5 to 197.8
+     - 95.7 to 114.6
    * - ``tclk_g0``
      - shift
-     - top and slices 0 and 6 (22,336 registers, 4 SRAMs)
-     - 571.8 to 727.3
-     - 336.2 to 424.1
+     - top and slices 0 and 6 (22,734 registers, 4 SRAMs)
+     - 538.2 to 701.3
+     - 312.6 to 417.3
    * - ``tclk_g0``, APB branch
      - shift
      - the 73 APB registers
-     - 615.4 to 706.1
-     - 365.0 to 418.3
+     - 562.1 to 650.8
+     - 338.6 to 391.3
    * - ``tclk_g1``
      - shift
-     - slices 1 and 7 (17,868 registers, 4 SRAMs)
-     - 580.8 to 733.5
-     - 335.7 to 431.4
+     - slices 1 and 7 (18,102 registers, 4 SRAMs)
+     - 542.1 to 679.2
+     - 315.7 to 398.6
    * - ``tclk_g2``
      - shift
      - slices 2 and 4
-     - 579.4 to 740.0
-     - 336.2 to 436.9
+     - 546.9 to 685.3
+     - 319.8 to 401.5
    * - ``tclk_g3``
      - shift
      - slices 3 and 5
-     - 573.1 to 728.9
-     - 334.7 to 427.0
+     - 542.0 to 683.6
+     - 319.3 to 400.9
    * - ``tclk``
      - both
      - the two flops of the test clock counter
-     - 662.2 to 745.6
-     - 391.4 to 439.1
+     - 637.3 to 717.2
+     - 376.9 to 422.7
 
 The core clock reaches every register of the block within the specification's 100 ps of skew at both corners
 (``make flat-timing``). ``tclk`` alone clocks the two flops of the test clock counter; the registers of the four test
@@ -353,7 +353,7 @@ Scan map
 
 The scan map gives every scan cell of the block one row: its chain, its position, its polarity, its clocks and its
 placed location. ``make scan-map-top`` writes the block's map to ``build/tub/scan_map.csv``, with a row for each of the
-4,500 top cells and the 7,522 cells of each of the eight slices (64,676 rows). ``make scan-map-slice`` writes the map
+4,701 top cells and the 9,051 cells of each of the eight slices (77,109 rows, run 29). ``make scan-map-slice`` writes the map
 of the slice alone, in the slice's own coordinates, to ``build/tub_slice/scan_map.csv``. Both are read from the final
 netlists and DEFs, and ``make scan-map`` builds and checks both in about 35 seconds.
 
@@ -390,13 +390,13 @@ An example row of the block's map, a table flop of slice 5:
 
 .. code-block:: text
 
-   43,61,u_slice5/u_table.state_q[3][0]$_SDFFE_PP0P_,SDFHx1_ASAP7_75t_R,clk,tclk_g3,216.981,190.935,0,1
+   43,61,u_slice5/u_table.key_q[332]$_DFFE_PP_,SDFHx1_ASAP7_75t_R,clk,tclk_g3,216.009,192.555,0,1
 
 This cell is at position 61 of chain 43, which is chain 3 of slice 5, and it shifts on ``tclk_g3``. It captures the
 complement of the bit applied at ``scan_in[43]``, and its captured value reaches ``scan_out[43]`` unchanged.
 
-In the final netlists 48 slice chains hold 940 cells and 16 hold 941, and the four top chains hold 1,125 cells each, so
-a full load takes 1,125 pulses of every group. After a load of ``N`` pulses, the cell at position ``p`` holds the
+In the final netlists of run 29, 40 slice chains hold 1,131 cells and 24 hold 1,132, and the four top chains hold 1,175,
+1,175, 1,175 and 1,176 cells, so a full load takes 1,176 pulses of every group. After a load of ``N`` pulses, the cell at position ``p`` holds the
 bit applied before pulse ``N - p``, inverted where ``scan_in_inversion`` is 1. After a capture, the value of the cell
 at position ``p`` of a chain of ``n`` cells appears at ``scan_out`` after ``n - 1 - p`` pulses, inverted where
 ``scan_out_inversion`` is 1.
@@ -412,7 +412,7 @@ register in the RTL.
 every later cell, and every inverter on the scan path, including those in the top between a slice's ``scan_out`` and
 the block's. ``scan_in_inversion`` counts the ``QN`` outputs of the earlier cells and the inverters from ``scan_in`` to
 the cell's ``SI``. Each is 1 where the count is odd. The two columns differ by the parity of the whole chain, which is
-the same for every cell of one chain (odd on 20 of the 68 chains).
+the same for every cell of one chain (odd on 43 of the 68 chains in run 29).
 
 Location
 --------
@@ -427,7 +427,7 @@ slice instance's placement in the top's DEF. The lower row of slices (0 to 3) is
 * ``FS``: (``X + x``, ``Y + H - y``)
 
 For the example row, slice 5 is placed ``FS`` at (156.528, 149.490), and the cell's centre in the slice is at
-(60.453, 85.185), which gives (216.981, 190.935).
+(59.481, 83.565), which gives (216.009, 192.555).
 
 Checks
 ------
