@@ -21,6 +21,9 @@ accepts each allowed outcome and then follows the one that the block chose, so a
 models the link controller and the host (credits, GO_E, GO_WritePull or GO_WritePull_Drop, snoops from a second
 agent) and the fabric.
 
+The host model counts the DirtyEvicts of each slice that wait for its answer, and fails the run when a slice has
+more than 16 (Interface, Line states).
+
 Outputs are checked in every cycle, not only with their valid. Each payload output must keep its value while its
 valid is low, and the fields that a core reset clears must read 0 until the first message (Interface, Outputs
 between messages). On APB, ``apb_prdata`` and ``apb_pslverr`` must be low outside the access phase that they belong
@@ -53,7 +56,10 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
      - Two transactions on one line, tag reuse on committed lines before write-back ends, a hot line. With one D2H data
        credit left and no more returned, six write pulls wait for the data lane when a GO_WritePull_Drop answers a line
        of the same slice; a new transaction on that line, taken 21 and then 9 cycles after the Drop, must commit
-       (``+test=drop_behind_pulls`` alone)
+       (``+test=drop_behind_pulls`` alone). Two committed lines of every slice are snooped while their DirtyEvicts
+       wait, and get GO_WritePull_Drop once the snoop data has left, so that each drop frees its entry at once. Then
+       20 lines of each slice commit with every write pull held, and exactly 16 DirtyEvicts of each slice must wait
+       for an answer (``+test=evict_limit``)
      - ``hot_line_abort_pct``
    * - capacity
      - Full tables, waiting on ``credit_pending``, capacity aborts, a single-slice stride, all lines in one row. An
@@ -69,25 +75,33 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        (``+test=egress_rate`` alone). A lone line of a quiet slice (slices 2 and 3, and 6 with 4 and 5 busy) behind a
        stream on two other slices whose 2 request credits come back 16 cycles after use must send its RdOwnNoData
        within 400 cycles, and with 2 data credits a snoop's data beat from an Evicting line must leave within 400
-       cycles (``+test=lone_messages``). In a 4,000-cycle stream of consecutive lines with the host answering after
+       cycles. Behind the same kind of stream, a transaction with one line in each of two quiet slices commits while
+       the busy slices' DirtyEvicts queue, and each line's DirtyEvict must leave within 400 cycles of the completion,
+       in every slice (``+test=lone_messages``). In a 4,000-cycle stream of consecutive lines with the host answering after
        113 to 120 cycles, every line committed in the first half must get its DirtyEvict, none after more than
        2,000 cycles (``+test=evict_order``). RdOwnNoData and DirtyEvicts of one slice that resume after a stall, with
        entries waiting on both sides of the last one chosen, must name the waiting entries in turn from the entry
        after it (``+test=pick_order``); the stalls come from a link that returns no request credits and from 16
        DirtyEvicts whose write pulls are held
      - ``single_slice_lines_per_kcycle``; egress streams at least 380 each way for slice 7 alone and 1,000 for the
-       others; the lone waits and the longest wait for a DirtyEvict
+       others; the lone waits (``lone_evict_wait_sliceN`` for each slice) and the longest wait for a DirtyEvict
    * - snoop_race
      - Snoops against fill, GO_E, vote, commit and write-back. GO_E withheld for one line while its partner line is
        snooped. Snoop on an Evicting line, a new use of that line (a conflict, since the entry is kept), then
        GO_WritePull with ``bogus``. In every slice, four snoops in a row fill the snoop queue: held through an abort
        and through a commit (the lines must then be free again), on four Committed lines, and four times on a single
-       line, once while it is Owned and once while it is Committed. Every entry of slice 0 is snooped while it holds
-       an Owned line of a voted transaction, once under a tag and once under its complement, with all 16 tags open
-       from a core reset, and each such transaction must abort. Every entry of slice 0 also holds an Evicting line
-       that is snooped while its write pull is held, in a table full of committed lines. Each such entry must be kept,
-       so new uses of those lines wait while the table is full and conflict once one write pull has freed an entry,
-       and every write pull then returns ``bogus`` data. A snoop of an Evicting line (slices 3 and 0), or its
+       line, once while it is Owned and once while it is Committed. Every entry of every slice is snooped while it
+       holds an Owned line, once under a tag and once under its complement: from a core reset each tag holds three
+       entries of every slice with one GO_E held, four lines of each row are snooped at once with every snoop credit
+       in hand, all four must get RspIHitSE and the transaction must abort, and the rows are filled again under the
+       complement tags while the rows of the other tag parity stay open. Every entry of every slice also holds an
+       Evicting line that is snooped twice while its write pull is held, in tables full of committed lines: the first
+       snoop must take the data and the second must get RspIHitI. Each such entry must be kept, so new uses of those
+       lines wait while the tables are full and conflict once one write pull in each slice has freed an entry, and
+       every write pull then returns ``bogus`` data. With the request credits held back after the last RdOwnNoData,
+       every entry of every slice is snooped twice in a row while it holds a Committed line (or one whose DirtyEvict
+       waits for a credit): exactly one RspIFwdM with its data beat and one RspIHitI per line, and no DirtyEvict for
+       a taken line afterwards. A snoop of an Evicting line (slices 3 and 0), or its
        GO_WritePull (slices 7 and 0), 50 cycles into 1,000 repeats of another line of the same slice must be answered
        with its data within 200 cycles, and the repeated line must then commit (``+test=read_behind_repeats``)
      - The waits behind the repeats
@@ -149,9 +163,14 @@ the survivors in the table.
      - Only a shift shows it, and the RTL has no chains
    * - Slice: the egress hop's DirtyEvict payload loaded whatever the valid
      - The hop upstream holds its last message, so the reload changes nothing
+   * - Slice: the snoop responder's response queue's valid inverted
+     - It feeds only the snoop gate's enable (the link merge takes its requests elsewhere), so power only
 
-The entry sweeps of snoop_race, which snoop every entry under every tag bit and every entry while it is Evicting, run
-in slice 0 only.
+The entry sweeps of snoop_race reach every entry of every slice, with two gaps. With no request credits a slice
+stages DirtyEvicts from its lowest entries, so entries 0 to 7 (1 to 8 in slice 5) are snooped only while their
+DirtyEvict waits and the others only while Committed. Both states give RspIFwdM, so a mutant on one entry of one of
+the two terms can survive. An Owned line snooped in its commit cycle is reached only by the offset sweep, on a few
+entries, because the ports cannot place a snoop in that cycle.
 
 A slice has at most 16 DirtyEvicts outstanding (Interface, Line states), so the Evicting sweep snoops its lines in
 rounds, as their DirtyEvicts reach the host, and only the first round meets a full table. In that round the last snooped line gets no new use, because its write
