@@ -139,11 +139,11 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
 The same runs are repeated on the synthesized and the final netlists by sign-off, and they must catch the mutants
 that sign-off plants in the RTL.
 
-Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels, and on the
-final netlists of both levels (sign-off's gatesim, run 26). In the sign-off draws on run 26's RTL the bench catches
-27 of 30 mutants over all modules (one set aside) and 19 of 20 in control logic at the top, and 29 of 30 and 17 of 20
-in the slice, against 26 and 14 needed; every survivor is of a kind listed below. Release 1.0's draws (run 17) gave
-the survivors in the table.
+Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels (run 30),
+and on the final netlists (sign-off's gatesim) of the slice in run 30 and of the top in run 29, before run 30's cases.
+In the slice's sign-off draws of run 30 the bench catches 28 of 30 mutants over all modules and 17 of 20 in control
+logic, and in CI's top draw with the same bench 28 of 30 and 19 of 20, against 26 and 14 needed; every survivor is of
+a kind listed below. Release 1.0's draws (run 17) gave the first survivors in the table.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,8 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: both levels pass a whole run on run 26's RTL and layouts with its bench (SIGNOFF PASS, run 26). CI runs the
+Status: both levels pass a whole run on run 29's RTL and layouts (SIGNOFF PASS, run 29), and the slice again with
+run 30's bench (run 30). CI runs the
 lock, design, bench, mutant and coverage checks and the early checks of both levels.
 
 Project checks

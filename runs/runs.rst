@@ -371,3 +371,24 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 3,672 and eight slices
+   * - 30
+     - 2026-12-26
+     - tub_slice
+     - run 29's layout with the bench's new cases; whole sign-off (PASS), mutants 93.3% and 85.0%
+     - +11.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 9,964
+   * - 30
+     - 2026-12-26
+     - tub
+     - run 29's layout with the bench's new cases; whole sign-off stopped unfinished (22 checks passed, no verdict);
+       CI's draw 93.3% and 95.0%
+     - +45.1
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 3,672 and eight slices

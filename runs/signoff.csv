@@ -36,9 +36,17 @@ tub,wire_length_um,616589
 tub_slice,bench_cycles,8033
 tub_slice,bench_drain_lines_per_kcycle,1000
 tub_slice,bench_evict_missing_first_half,0
-tub_slice,bench_evict_wait_longest,402
+tub_slice,bench_evict_wait_longest,383
 tub_slice,bench_fill_lines_per_kcycle,1000
 tub_slice,bench_hot_line_abort_pct,93
+tub_slice,bench_lone_evict_wait_slice0,41
+tub_slice,bench_lone_evict_wait_slice1,65
+tub_slice,bench_lone_evict_wait_slice2,44
+tub_slice,bench_lone_evict_wait_slice3,68
+tub_slice,bench_lone_evict_wait_slice4,68
+tub_slice,bench_lone_evict_wait_slice5,92
+tub_slice,bench_lone_evict_wait_slice6,68
+tub_slice,bench_lone_evict_wait_slice7,92
 tub_slice,bench_lone_request_wait_slice2,71
 tub_slice,bench_lone_request_wait_slice3,71
 tub_slice,bench_lone_request_wait_slice6,71
