@@ -498,8 +498,9 @@ module tub_slice
   );
 
   // A write-back read waits while a snoop reads a line, so that it never frees an
-  // entry ahead of the snoop's read. Once it has been held back it goes first at
-  // the next read, unless a snoop still reads its own entry.
+  // entry ahead of the snoop's read. Once a snoop read has gone ahead of it, it
+  // goes first at the next read, unless a snoop still reads its own entry. Only a
+  // snoop read that issues sets the turn, so the two kinds alternate.
   logic pull_turn_q;
   logic pull_first;
 
@@ -508,7 +509,7 @@ module tub_slice
   always_ff @(posedge control_clk) begin
     if (!rst_n || pull_read_accept) begin
       pull_turn_q <= 1'b0;
-    end else if (pull_read_request && snoop_read_waiting) begin
+    end else if (pull_read_request && snoop_read_accept) begin
       pull_turn_q <= 1'b1;
     end
   end
