@@ -522,9 +522,12 @@ spends one credit. The link controller must never let the block hold more than 3
 snoops are outstanding at any time, so the link controller sends a snoop only with a credit in hand. Credits do not
 survive a reset on either side (see Resets).
 
-A message that the block has ready waits for a credit of its channel, and while credits come it leaves within a bound
-whatever the other slices send. Messages of slices that have queued two or more go first, but a message that has
-waited 31 cycles goes ahead as well, and slices and rows take turns among those that go first.
+A message that the block has ready waits for a credit of its channel. With a credit of its channel in hand in every
+cycle, a RdOwnNoData or DirtyEvict leaves at most 54 cycles, and a snoop response or data beat at most 46 cycles,
+after its slice has it ready, whatever the other slices send. A message that follows another of the same kind from the
+same slice counts from the departure of that one when it is later. Messages of slices that have queued two or more go
+first, but a message that has waited 31 cycles goes ahead as well, and slices and rows take turns among those that go
+first.
 
 Outputs between messages
 ------------------------

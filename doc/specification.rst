@@ -437,8 +437,8 @@ register the cycle after, from which the data lane is filled.
 
 Each of these choices has a bound, so that no access waits for as long as the others keep coming:
 
-* A write-back read held back while a snoop reads goes first at the next read, unless a snoop still reads its own
-  entry. Reads of snoops and write-back reads therefore take turns.
+* When a snoop read issues while a write-back read waits, the write-back read goes first at the next read, unless a
+  snoop still reads its own entry. Reads of snoops and write-back reads therefore take turns.
 * Repeated lines and lines of an aborted transaction take the port but no entry, so a stream of them would hold a
   read back without end. After 32 cycles of line writes in a row with a read waiting (``PORT_WAIT``), the commit
   sequencer returns no credits to the distributor and raises ``credit_pending``. The distributor then runs out of
@@ -567,8 +567,18 @@ granted message leaves on arrival and the merge needs no buffer. In each lane, a
 messages (counting a request still in the merge's input register) goes ahead of the other slices of its row, and its
 row ahead of the other row on the shared D2H slots. A slice counts as urgent in the same way once it has waited 31
 cycles (``URGENT_AGE``) since its last grant in the lane, so a lone message is not held behind the backlog of busier
-slices for as long as credits come slower than they ask. Grants go round-robin among equals. With credits coming, a
-message is therefore granted at most 31 cycles plus one round of the urgent slices and lanes after its request.
+slices for as long as credits come slower than they ask. Grants go round-robin among equals.
+
+The bound on a message's wait follows from these rules, with a credit of the channel in hand in every cycle. The
+request reaches the merge's input register one cycle after the slice's pulse, and 31 cycles later the slice is urgent.
+Its row's lane then serves at most three other urgent slices before it, so the message needs at most four grants of
+that lane. The four request lanes share the two D2H request slots round-robin, so each gets a grant at least every
+fourth cycle (every second with two credits in hand), and the two rows of the data or response lane alternate, so each
+row gets one at least every second cycle. The grant therefore comes at most 1 + 31 + 15 = 47 cycles after the pulse
+for a RdOwnNoData or DirtyEvict and 1 + 31 + 7 = 39 cycles for a data beat or snoop response. A granted message leaves
+the block seven cycles after its grant (the grant register, five cycles to the east end of the chain and the link's
+output register), so it leaves at most 54 or 46 cycles after its pulse. A slice's next message in the same lane is
+counted from the grant of the one before it, since that grant clears the slice's age.
 
 A slice frees a staging place only when the grant for its message arrives, up to about ten cycles after the request
 in column 3, and later when the D2H channels are busy. The own and evict lanes therefore stage eight messages and the data lane six (its places hold
