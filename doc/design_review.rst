@@ -12,7 +12,8 @@ to 28 are faults of release 1.1 against its own Interface, found after it was la
 had an independent review yet either. Row 29 is a fault of run 25's egress repair at the edge of the Throughput rule,
 found after that run was laid out; its fix (run 26) has not had an independent review yet. Rows 30 to 32 are fixed
 choices that let one requester wait without end, and row 33 the idle power that run 26 took over its limit; their
-fixes (run 28) have not had an independent review yet. Every fix is part of the Specification and the Interface.
+fixes (run 28) have not had an independent review yet. Row 34 is a fault of the read turn added for row 31, found
+after run 29 was laid out; its fix (run 31) has not had an independent review yet. Every fix is part of the Specification and the Interface.
 
 Bench runs are named by their ``+test`` argument (Verification, Bench runs). The message model and the pipeline model
 are the two protocol models.
@@ -261,3 +262,12 @@ are the two protocol models.
      - The link merge sends a snoop's valid only to its slice. The top's pipelines of requests, grants, credits and
        outcomes run on gates that close when nothing is in flight.
      - The project's idle-power check (``make checks``).
+   * - 34
+     - The write-back read's turn at the line store's port was set in every cycle in which a write-back read was
+       asked for while a snoop read waited. With another GO_WritePull queued it was set again at once, so write-back
+       reads took every read while the host kept answering the slice's DirtyEvicts, and a snoop that needed its
+       line's data got no RspIFwdM and no data beat: for 5,000 cycles at full rate with half of the lines in the
+       slice, and for 20,000 cycles with the data credits coming slowly.
+     - serious
+     - The turn is set only when a snoop read issues while a write-back read waits, so the two kinds alternate.
+     - Bench run snoop_race (``+test=snoop_behind_pulls`` alone).

@@ -74,8 +74,8 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        and the half streams once more), and D2H credits back after 2, lines taken and written back counted in two windows of 1,000 cycles
        (``+test=egress_rate`` alone). A lone line of a quiet slice (slices 2 and 3, and 6 with 4 and 5 busy) behind a
        stream on two other slices whose 2 request credits come back 16 cycles after use must send its RdOwnNoData
-       within 400 cycles, and with 2 data credits a snoop's data beat from an Evicting line must leave within 400
-       cycles. Behind the same kind of stream, a transaction with one line in each of two quiet slices commits while
+       within 400 cycles, and with 2 data credits a snoop's response and data beat from an Evicting line must leave
+       within 400 cycles. Behind the same kind of stream, a transaction with one line in each of two quiet slices commits while
        the busy slices' DirtyEvicts queue, and each line's DirtyEvict must leave within 400 cycles of the completion,
        in every slice (``+test=lone_messages``). In a 4,000-cycle stream of consecutive lines with the host answering after
        113 to 120 cycles, every line committed in the first half must get its DirtyEvict, none after more than
@@ -103,8 +103,13 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
        waits for a credit): exactly one RspIFwdM with its data beat and one RspIHitI per line, and no DirtyEvict for
        a taken line afterwards. A snoop of an Evicting line (slices 3 and 0), or its
        GO_WritePull (slices 7 and 0), 50 cycles into 1,000 repeats of another line of the same slice must be answered
-       with its data within 200 cycles, and the repeated line must then commit (``+test=read_behind_repeats``)
-     - The waits behind the repeats
+       with its data within 200 cycles, and the repeated line must then commit (``+test=read_behind_repeats``).
+       In a stream with every second line in one slice (2, then 5) and the host answering every DirtyEvict 2 to 8
+       cycles after it, six committed lines of that slice whose DirtyEvicts wait for an answer are snooped at random
+       gaps, and each RspIFwdM and its data beat must leave within 200 cycles of the snoop. With 2 data credits back
+       16 cycles after use, a snoop of an Evicting line of slice 0, 1 or 4, 1,500 cycles into a stream of slices 0
+       and 1, must be answered with its data within 400 cycles (``+test=snoop_behind_pulls``)
+     - The waits behind the repeats and behind the write pulls
    * - abort_race
      - Snoop abort mid-stream, then immediate tag reuse. Abort with GO_E delayed, then reallocation. Abort with lines
        in flight to far slices. Abort after the closing has passed. Ready vote in flight during an abort
