@@ -125,7 +125,7 @@ straps and lands on that rail's M9 strap. Sign-off and the own IR checks feed th
 Fewer or coarser bumps raise the top's drop at once: fed at one bump a rail, the top's drop in function reads over
 190%.
 
-Static IR drop on the final layouts of run 29, at SS, at 1.25 times peak power, each level against its share of the
+Static IR drop on the final layouts of run 31, at SS, at 1.25 times peak power, each level against its share of the
 specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir`` with random data in every chain):
 
 .. list-table::
@@ -137,16 +137,16 @@ specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir
      - ``tub`` (share 2.0%)
      - Sum (limit 3%)
    * - Function
-     - 0.258% (VDD)
-     - 1.656% (VDD)
-     - 1.913%
+     - 0.242% (VDD)
+     - 1.712% (VSS)
+     - 1.955%
    * - Shift
-     - 0.048% (VDD)
-     - 0.919% (VDD)
-     - 0.967%
+     - 0.060% (VDD)
+     - 0.940% (VDD)
+     - 1.001%
 
 Sign-off's own IR check reads 1.342% at the top at its workload power (run 29). The slice is drawn alone from its
-supply pins, at the power of the busiest slice in the workload (12.39 mW with its SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
+supply pins, at the power of the busiest slice in the workload (12.38 mW with its SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
 
 Each figure is a static drop with ideal supplies at the bumps. The chip's drop from its supply to the bumps is not
 included; the two levels' shares leave 0.6% of the 3% unused.
@@ -353,7 +353,7 @@ Scan map
 
 The scan map gives every scan cell of the block one row: its chain, its position, its polarity, its clocks and its
 placed location. ``make scan-map-top`` writes the block's map to ``build/tub/scan_map.csv``, with a row for each of the
-4,701 top cells and the 9,051 cells of each of the eight slices (77,109 rows, run 29). ``make scan-map-slice`` writes the map
+4,701 top cells and the 9,051 cells of each of the eight slices (77,109 rows, run 31). ``make scan-map-slice`` writes the map
 of the slice alone, in the slice's own coordinates, to ``build/tub_slice/scan_map.csv``. Both are read from the final
 netlists and DEFs, and ``make scan-map`` builds and checks both in about 35 seconds.
 
@@ -390,12 +390,12 @@ An example row of the block's map, a table flop of slice 5:
 
 .. code-block:: text
 
-   43,61,u_slice5/u_table.key_q[332]$_DFFE_PP_,SDFHx1_ASAP7_75t_R,clk,tclk_g3,216.009,192.555,0,1
+   43,132,u_slice5/u_table.key_q[332]$_DFFE_PP_,SDFHx1_ASAP7_75t_R,clk,tclk_g3,213.039,190.665,1,0
 
-This cell is at position 61 of chain 43, which is chain 3 of slice 5, and it shifts on ``tclk_g3``. It captures the
-complement of the bit applied at ``scan_in[43]``, and its captured value reaches ``scan_out[43]`` unchanged.
+This cell is at position 132 of chain 43, which is chain 3 of slice 5, and it shifts on ``tclk_g3``. It captures the
+bit applied at ``scan_in[43]`` unchanged, and its captured value reaches ``scan_out[43]`` inverted.
 
-In the final netlists of run 29, 40 slice chains hold 1,131 cells and 24 hold 1,132, and the four top chains hold 1,175,
+In the final netlists of run 31, 40 slice chains hold 1,131 cells and 24 hold 1,132, and the four top chains hold 1,175,
 1,175, 1,175 and 1,176 cells, so a full load takes 1,176 pulses of every group. After a load of ``N`` pulses, the cell at position ``p`` holds the
 bit applied before pulse ``N - p``, inverted where ``scan_in_inversion`` is 1. After a capture, the value of the cell
 at position ``p`` of a chain of ``n`` cells appears at ``scan_out`` after ``n - 1 - p`` pulses, inverted where
@@ -412,7 +412,7 @@ register in the RTL.
 every later cell, and every inverter on the scan path, including those in the top between a slice's ``scan_out`` and
 the block's. ``scan_in_inversion`` counts the ``QN`` outputs of the earlier cells and the inverters from ``scan_in`` to
 the cell's ``SI``. Each is 1 where the count is odd. The two columns differ by the parity of the whole chain, which is
-the same for every cell of one chain (odd on 43 of the 68 chains in run 29).
+the same for every cell of one chain (odd on 43 of the 68 chains in run 31).
 
 Location
 --------

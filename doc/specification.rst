@@ -44,9 +44,9 @@ figures that name 48 entries follow this parameter.
 Placed cells by kind
 --------------------
 
-The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 34,224 + 17,810 = 291,602 cells,
-and the final layouts 8 x 42,356 + 26,379 = 365,227 placed standard cells, taps, row ends and fill left out. The
-figures below are from ``make cell-census`` on the final databases of run 29, which also checks each class against
+The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 34,200 + 17,810 = 291,410 cells,
+and the final layouts 8 x 42,207 + 27,060 = 364,716 placed standard cells, taps, row ends and fill left out. The
+figures below are from ``make cell-census`` on the final databases of run 31, which also checks each class against
 every stage's report. Release 1.1 (run 23) is given beside them. The slice's larger egress stagings and round-robin
 pickers (1,529 more flops) and their multiplexers account for most of its growth.
 
@@ -61,9 +61,9 @@ pickers (1,529 more flops) and their multiplexers account for most of its growth
      - release 1.1
      - Added by
    * - Logic from synthesis
-     - 23,580
+     - 23,534
      - 21,551
-     - 12,690
+     - 12,650
      - 11,532
      - synthesis (the layout removes or rebuilds a few)
    * - Scan flops, and flops outside the chains
@@ -79,21 +79,21 @@ pickers (1,529 more flops) and their multiplexers account for most of its growth
      - 195
      - synthesis, from the enables, and the RTL's gates
    * - Clock tree buffers
-     - 1,491
+     - 1,501
      - 1,190
-     - 638
+     - 602
      - 551
      - clock tree
    * - Port buffers
-     - 2,635
+     - 2,628
      - 2,633
-     - 1,470
+     - 1,456
      - 1,476
      - clock tree stage, one at each port
    * - Scan enable and scan-out buffers
      - 343
      - 287
-     - 160
+     - 151
      - 154
      - scan stitch
    * - Tie cells
@@ -103,33 +103,33 @@ pickers (1,529 more flops) and their multiplexers account for most of its growth
      - 119
      - global placement
    * - Design repair buffers (slew, capacitance, long wires)
-     - 20
+     - 13
      - 8
-     - 293
+     - 240
      - 279
      - placement, routing and the top's last fixes
    * - Setup repair cells
-     - 2,798
+     - 2,829
      - 2,716
-     - 3,831
+     - 3,989
      - 4,292
      - global placement and later
    * - Hold cells
-     - 1,204
+     - 1,074
      - 1,242
-     - 2,222
+     - 2,897
      - 2,420
      - clock tree stage and ECO
    * - Total
-     - 42,356
+     - 42,207
      - 38,141
-     - 26,379
+     - 27,060
      - 25,524
      -
    * - Standard-cell area (um2)
-     - 6,851.9
+     - 6,857.1
      - 5,909.7
-     - 3,672.4
+     - 3,705.2
      - 3,496.9
      -
 
@@ -150,9 +150,9 @@ Three causes had made release 1.0's layouts large, and each was removed in the f
   no sign-off check asks for. They are turned off. The unused egress inputs of slices 0 and 4 now share one tie cell
   per run of 16 neighbouring pins, and the tie nets are kept from repair, which had split them again.
 
-The top's largest class is now the setup repair cells (3,831), mostly buffers that timing-driven placement and the
+The top's largest class is now the setup repair cells (3,989), mostly buffers that timing-driven placement and the
 repairs put on the long nets between the distributor, the slices and the link merge. Its hold cells lie mostly on the
-paths from its input ports (1,737 of 2,222, run 29). The flow repairs the fabric and link inputs against an earliest arrival
+paths from its input ports (1,764 of 2,897, run 31). The flow repairs the fabric and link inputs against an earliest arrival
 40 ps ahead of the budget's: flat timing counts those budgets from the mean clock arrival over the registers of both
 levels, about 33 ps ahead of the top's own mean, and the top's repair without that margin left 20 link inputs 9.5 ps
 short there (run 15). It repairs the scan inputs of the chains on ``tclk_g1`` to ``tclk_g3`` 90 ps ahead, since in
@@ -1087,7 +1087,7 @@ Since the two rails share the array, each rail has a bump for every 4,600 um2 of
 diagonal, and each bump carries about 6 mA at 1.25 times peak function power. The top's M8 and M9 therefore carry
 straps of 2 um, the kit's widest, in a VDD and VSS pair every 12.5 um, which gives each rail 16% of each layer. With
 1.6 um straps in a pair every 25 um (6.4% a rail) the top read 2.19% in function on release 1.1's layouts (run 25).
-With this mesh the layouts of run 29 read 1.66% in function and 0.92% in shift at the top.
+With this mesh the layouts of run 31 read 1.71% in function and 0.94% in shift at the top.
 
 Each SRAM draws its current through its M4 supply bars. Over the SRAMs the slice has M5 straps at 1.8 um, a third
 of the core's pitch, joined to the bars below and the M6 straps above. With the core's straps alone, the drop at an

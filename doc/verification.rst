@@ -276,7 +276,7 @@ Project checks
 
 These scripts cover the targets that the sign-off command does not measure. Each one fails on a missing input or an
 unparsed report, and each has been seen to fail once on a bad input before it is trusted. A miss is written in the
-README's Status with its figure until it is fixed; none misses now (run 30).
+README's Status with its figure until it is fixed; none misses now (run 31).
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +289,8 @@ README's Status with its figure until it is fixed; none misses now (run 30).
      - Setup at SS and hold at SS and FF over the whole hierarchy in function, shift and capture, from each level's
        final netlist and parasitics and the top's constraints of the mode, including every slice boundary path, and
        the core skew of 100 ps over the registers of both levels in function
-     - passes (run 30, on run 29's layouts): function setup +25.3 ps at SS, hold +3.6 ps at FF, skew 52.5 ps;
-       shift +1,001.2 ps, +23.1 ps and +3.6 ps; capture +25.3 ps, +23.1 ps and +3.6 ps
+     - passes (run 31): function setup +25.1 ps at SS, hold +3.7 ps at FF, skew 59.8 ps; shift +975.0 ps, +25.6 ps
+       and +3.7 ps; capture +23.0 ps, +25.6 ps and +3.7 ps
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
        shift simulation above)
@@ -298,20 +298,20 @@ README's Status with its figure until it is fixed; none misses now (run 30).
    * - shift IR drop
      - Static IR drop in shift mode, from the activity of random data in every chain at 1.25 times its peak, against
        each level's share in Specification, Budgets
-     - passes (run 30): slice 0.048%, top 0.919%, sum 0.967% at 1.25 times
+     - passes (run 31): slice 0.060%, top 0.940%, sum 1.001% at 1.25 times
    * - function IR drop
      - Static IR drop in function from the workload's gate-level activity at SS at 1.25 times, each SRAM at 4 mW, the
        busiest slice alone from its supply pins and the top from its bumps, against each level's share and the sum
        against 3%
-     - passes (run 30): slice 0.258%, top 1.656%, sum 1.913%; in run 19 the slice read 0.449% on the layouts of
+     - passes (run 31): slice 0.242%, top 1.712%, sum 1.955%; in run 19 the slice read 0.449% on the layouts of
        run 18, before the M5 straps over its SRAMs
    * - idle power
      - Standard-cell power of the run idle over that of the run workload, leakage included, at most 15% at SS and
        at TT
-     - passes (run 30): 11.7% at SS, 7.4% at TT; 15.1% at SS in run 26, before the top's gates and the snoop decode
+     - passes (run 31): 11.7% at SS, 7.6% at TT; 15.1% at SS in run 26, before the top's gates and the snoop decode
    * - SLVT share
      - SLVT cells over all cells of each level, at most 35%
-     - passes (run 30): slice 1.4%, top 0.3%
+     - passes (run 31): slice 1.1%, top 0.4%
    * - floorplan
      - Slice utilization (54%), channel and margin widths (at most 12 um), strip widths, keep-outs, pin sides, macro
        orientation, chains within their partition and group, routing layers (slice to M6, top to M7)
