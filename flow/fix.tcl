@@ -6,7 +6,8 @@
 #   next to the driving pin: the driver lies inside the slice, and a buffer's input takes that slew, which the
 #   receiving slice's pin does not;
 # - any other pin over its slew limit, at the end of a long wire that the ECO's repair left whole, gets a buffer
-#   halfway along the wire.
+#   halfway along the wire; a driving pin over its limit, halfway to its farthest load;
+# - hold is repaired up to a margin of its own (settings).
 # The stage fails when any slew, capacitance or fanout violator is left.
 
 source [file join [file dirname [info script]] load.tcl]
@@ -119,9 +120,33 @@ foreach pin [lsort -unique $over] {
 with_output_to_variable report {report_check_types -max_slew -violators}
 set over {}
 foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-  if {![regexp {^u_slice\d+/} $pin]} {
-    lappend over $pin
+  if {[regexp {^u_slice\d+/} $pin]} {
+    continue
   }
+  set iterm [$block findITerm $pin]
+  if {[$iterm isOutputSignal]} {
+    # A driving pin over its limit carries too long a wire: the buffer goes halfway to its farthest load, which
+    # takes that part of the wire off the driver.
+    lassign [iterm_location $iterm] dx dy
+    set farthest {}
+    set distance -1
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      lassign [iterm_location $load] lx ly
+      set d [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$d > $distance} {
+        set distance $d
+        set farthest [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    if {$farthest eq ""} {
+      error "fix: $pin is over its slew limit on a net without a load"
+    }
+    set pin $farthest
+  }
+  lappend over $pin
 }
 foreach pin [lsort -unique $over] {
   set iterm [$block findITerm $pin]
@@ -141,6 +166,14 @@ foreach pin [lsort -unique $over] {
   lappend touched [$net getName] [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
 }
 puts "fix: [expr {[llength $touched] / 2}] buffers inserted"
+
+# Hold on the extracted wires, up to a margin above the ECO's: the repair removes the wires of the nets that it
+# changes, and the incremental route below wires them again.
+set cells_before [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $fix_hold_margin {*}$::hold_repair_options
+set_flow_dont_use
+puts "fix: hold repair to $fix_hold_margin ps added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # The new cells are legalized around the rest, which stays where it is, and only the touched nets are routed again.
 set locked {}

@@ -80,6 +80,12 @@ set eco_rounds 5
 # read hold 0.8 ps worse in the slice and 2.3 ps better in the top (run 20).
 set hold_repair_stages {7_clock_tree 9_eco}
 set hold_margin 3
+# The fix stage repairs hold again up to this margin, since sign-off read the
+# top's hold up to 9.8 ps worse than the flow (run 31): 5.8 ps at a scan hop
+# in the link merge in function, and 9.8 ps from the APB control register into
+# the core's enable synchronizer in shift, where the APB registers' branch of
+# the test clock is a clock of its own.
+set fix_hold_margin 12
 
 # Routing
 set route_corners {slow fast}
