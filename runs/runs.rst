@@ -392,3 +392,35 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 3,672 and eight slices
+   * - 31
+     - 2026-12-26
+     - tub_slice
+     - the line store port's read turn mended, laid out again; whole sign-off (PASS), mutants 93.3% and 85.0%
+     - +13.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,969
+   * - 31
+     - 2026-12-26
+     - tub
+     - laid out again; whole sign-off cut off with its machine, no verdict, after its slack check had failed on two
+       hold ends at FF (-0.63 ps in function, -1.93 ps in shift)
+     - +11.3 (flow)
+     - \-
+     - -1.93
+     - 0
+     - \-
+     - 3,705 and eight slices
+   * - 32
+     - 2026-12-26
+     - tub
+     - hold repaired again to 12 ps at the last fix stage (114 cells); whole sign-off FAIL on levels alone, run before
+       the slice's own run on the same GDS; mutants 93.3% and 95.0%
+     - +13.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,712 and eight slices
