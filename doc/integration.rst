@@ -125,7 +125,7 @@ straps and lands on that rail's M9 strap. Sign-off and the own IR checks feed th
 Fewer or coarser bumps raise the top's drop at once: fed at one bump a rail, the top's drop in function reads over
 190%.
 
-Static IR drop on the final layouts of run 31, at SS, at 1.25 times peak power, each level against its share of the
+Static IR drop on the final layouts of run 32, at SS, at 1.25 times peak power, each level against its share of the
 specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir`` with random data in every chain):
 
 .. list-table::
@@ -139,10 +139,10 @@ specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir
    * - Function
      - 0.242% (VDD)
      - 1.712% (VSS)
-     - 1.955%
+     - 1.954%
    * - Shift
      - 0.060% (VDD)
-     - 0.940% (VDD)
+     - 0.941% (VDD)
      - 1.001%
 
 Sign-off's own IR check reads 1.342% at the top at its workload power (run 29). The slice is drawn alone from its

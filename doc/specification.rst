@@ -45,10 +45,10 @@ Placed cells by kind
 --------------------
 
 The plan estimated about 206,000 cells (8 x 24,000 + 14,000). Synthesis gives 8 x 34,200 + 17,810 = 291,410 cells,
-and the final layouts 8 x 42,207 + 27,060 = 364,716 placed standard cells, taps, row ends and fill left out. The
-figures below are from ``make cell-census`` on the final databases of run 31, which also checks each class against
-every stage's report. Release 1.1 (run 23) is given beside them. The slice's larger egress stagings and round-robin
-pickers (1,529 more flops) and their multiplexers account for most of its growth.
+and the final layouts 8 x 42,207 + 27,174 = 364,830 placed standard cells, taps, row ends and fill left out. The figures
+below are from ``make cell-census`` on the final databases of run 32 (the slice's as in run 31), which also checks each
+class against every stage's report. Release 1.1 (run 23) is given beside them. The slice's larger egress stagings and
+round-robin pickers (1,529 more flops) and their multiplexers account for most of its growth.
 
 .. list-table::
    :header-rows: 1
@@ -117,19 +117,19 @@ pickers (1,529 more flops) and their multiplexers account for most of its growth
    * - Hold cells
      - 1,074
      - 1,242
-     - 2,897
+     - 3,011
      - 2,420
      - clock tree stage and ECO
    * - Total
      - 42,207
      - 38,141
-     - 27,060
+     - 27,174
      - 25,524
      -
    * - Standard-cell area (um2)
      - 6,857.1
      - 5,909.7
-     - 3,705.2
+     - 3,711.5
      - 3,496.9
      -
 
@@ -137,11 +137,13 @@ Three causes had made release 1.0's layouts large, and each was removed in the f
 
 * Hold was padded on estimates at every stage. The router's hold repair aims some 5 ps past its margin and pads every
   end that meets it narrowly, and it ran after the clock tree, again on global routes and again in the ECO. Hold is now
-  repaired after the tree and then on extracted wires in an ECO stage of each level, both times only at ends that
-  miss the margin and up to the margin itself (3 ps). Setup repair on global routes adds no hold cells, since hold
-  read there differed from the extracted wires' by up to 90 ps at the top. The margin is the flow's difference from
-  sign-off: sign-off read hold 0.8 ps worse than the flow in the slice and 2.3 ps better in the top on release 1.0,
-  and 0.5 ps worse in the slice and 1.5 ps worse in the top on these layouts.
+  repaired after the tree and then on extracted wires in an ECO stage of each level, both times only at ends that miss
+  the margin and up to the margin itself (now 6 ps in the slice and 3 ps in the top). Setup repair on global routes adds
+  no hold cells, since hold read there differed from the extracted wires' by up to 90 ps at the top. The margin is the
+  flow's difference from sign-off: sign-off read hold 0.8 ps worse than the flow in the slice and 2.3 ps better in the
+  top on release 1.0, and 0.5 ps worse in the slice and 1.5 ps worse in the top on these layouts. On run 31's layouts it
+  read the top's hold up to 9.8 ps worse than the flow, so the top's last fix stage repairs hold once more on its
+  extracted wires, up to 12 ps, at the ends under that (114 cells at 129 ends, run 32).
 * Scan chains were stitched by location before the tree, so neighbours often hung on different clock leaves. They are
   now stitched again by clock leaf after the tree, each chain keeping its flops and both ends: leaf changes along a
   chain fell from 217 to 714 to 48 to 198, and hold cells on scan hops from 1,553 to 88 in the slice and from 1,540 to
@@ -152,7 +154,7 @@ Three causes had made release 1.0's layouts large, and each was removed in the f
 
 The top's largest class is now the setup repair cells (3,989), mostly buffers that timing-driven placement and the
 repairs put on the long nets between the distributor, the slices and the link merge. Its hold cells lie mostly on the
-paths from its input ports (1,764 of 2,897, run 31). The flow repairs the fabric and link inputs against an earliest arrival
+paths from its input ports (1,764 of 3,011, run 32). The flow repairs the fabric and link inputs against an earliest arrival
 40 ps ahead of the budget's: flat timing counts those budgets from the mean clock arrival over the registers of both
 levels, about 33 ps ahead of the top's own mean, and the top's repair without that margin left 20 link inputs 9.5 ps
 short there (run 15). It repairs the scan inputs of the chains on ``tclk_g1`` to ``tclk_g3`` 90 ps ahead, since in

@@ -144,11 +144,11 @@ A run passes when its last line is ``BENCH PASS``. Figures are printed as ``FIGU
 The same runs are repeated on the synthesized and the final netlists by sign-off, and they must catch the mutants
 that sign-off plants in the RTL.
 
-Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels (run 30),
-and on the final netlists (sign-off's gatesim) of the slice in run 30 and of the top in run 29, before run 30's cases.
-In the slice's sign-off draws of run 30 the bench catches 28 of 30 mutants over all modules and 17 of 20 in control
-logic, and in CI's top draw with the same bench 28 of 30 and 19 of 20, against 26 and 14 needed; every survivor is of
-a kind listed below. Release 1.0's draws (run 17) gave the first survivors in the table.
+Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels, and on the
+final netlists (sign-off's gatesim) of the slice in run 31 and of the top in run 32. In the slice's sign-off draws (run
+31) the bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic, and in the top's (run 32) 28 of
+30 and 19 of 20, against 26 and 14 needed; every survivor is of a kind listed below. Release 1.0's draws (run 17) gave
+the first survivors in the table.
 
 .. list-table::
    :header-rows: 1
@@ -267,16 +267,17 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: both levels pass a whole run on run 29's RTL and layouts (SIGNOFF PASS, run 29), and the slice again with
-run 30's bench (run 30). CI runs the
-lock, design, bench, mutant and coverage checks and the early checks of both levels.
+Status: the slice passes a whole run on run 31's RTL and layout (SIGNOFF PASS, run 31), which run 32 reproduces. The
+top's whole run on run 32's layout passed every check but levels, which failed because the slice's own run on the
+same GDS had not yet been made (run 32). CI runs the lock, design, bench, mutant and coverage checks and the early
+checks of both levels.
 
 Project checks
 ==============
 
 These scripts cover the targets that the sign-off command does not measure. Each one fails on a missing input or an
 unparsed report, and each has been seen to fail once on a bad input before it is trusted. A miss is written in the
-README's Status with its figure until it is fixed; none misses now (run 31).
+README's Status with its figure until it is fixed; none misses now (run 32).
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +290,8 @@ README's Status with its figure until it is fixed; none misses now (run 31).
      - Setup at SS and hold at SS and FF over the whole hierarchy in function, shift and capture, from each level's
        final netlist and parasitics and the top's constraints of the mode, including every slice boundary path, and
        the core skew of 100 ps over the registers of both levels in function
-     - passes (run 31): function setup +25.1 ps at SS, hold +3.7 ps at FF, skew 59.8 ps; shift +975.0 ps, +25.6 ps
-       and +3.7 ps; capture +23.0 ps, +25.6 ps and +3.7 ps
+     - passes (run 32): function setup +25.1 ps at SS, hold +6.3 ps at FF, skew 59.8 ps; shift +975.0 ps, +25.6 ps
+       and +6.2 ps; capture +21.4 ps, +25.6 ps and +6.3 ps
    * - scan map
      - Every scan cell with its chain, position, polarity and placed location, against the final netlist (with the
        shift simulation above)
@@ -298,20 +299,20 @@ README's Status with its figure until it is fixed; none misses now (run 31).
    * - shift IR drop
      - Static IR drop in shift mode, from the activity of random data in every chain at 1.25 times its peak, against
        each level's share in Specification, Budgets
-     - passes (run 31): slice 0.060%, top 0.940%, sum 1.001% at 1.25 times
+     - passes (run 32): slice 0.060%, top 0.941%, sum 1.001% at 1.25 times
    * - function IR drop
      - Static IR drop in function from the workload's gate-level activity at SS at 1.25 times, each SRAM at 4 mW, the
        busiest slice alone from its supply pins and the top from its bumps, against each level's share and the sum
        against 3%
-     - passes (run 31): slice 0.242%, top 1.712%, sum 1.955%; in run 19 the slice read 0.449% on the layouts of
+     - passes (run 32): slice 0.242%, top 1.712%, sum 1.954%; in run 19 the slice read 0.449% on the layouts of
        run 18, before the M5 straps over its SRAMs
    * - idle power
      - Standard-cell power of the run idle over that of the run workload, leakage included, at most 15% at SS and
        at TT
-     - passes (run 31): 11.7% at SS, 7.6% at TT; 15.1% at SS in run 26, before the top's gates and the snoop decode
+     - passes (run 32): 11.7% at SS, 7.6% at TT; 15.1% at SS in run 26, before the top's gates and the snoop decode
    * - SLVT share
      - SLVT cells over all cells of each level, at most 35%
-     - passes (run 31): slice 1.1%, top 0.4%
+     - passes (run 32): slice 1.1%, top 0.4%
    * - floorplan
      - Slice utilization (54%), channel and margin widths (at most 12 um), strip widths, keep-outs, pin sides, macro
        orientation, chains within their partition and group, routing layers (slice to M6, top to M7)
