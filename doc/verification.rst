@@ -145,8 +145,8 @@ The same runs are repeated on the synthesized and the final netlists by sign-off
 that sign-off plants in the RTL.
 
 Status: all twelve runs pass on the RTL in the simulator and in the sign-off bench check at both levels, and on the
-final netlists (sign-off's gatesim) of the slice in run 31 and of the top in run 32. In the slice's sign-off draws (run
-31) the bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic, and in the top's (run 32) 28 of
+final netlists (sign-off's gatesim) of both levels (run 32). In the slice's sign-off draws (runs
+31 and 32) the bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic, and in the top's (run 32) 28 of
 30 and 19 of 20, against 26 and 14 needed; every survivor is of a kind listed below. Release 1.0's draws (run 17) gave
 the first survivors in the table.
 
@@ -267,9 +267,9 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: the slice passes a whole run on run 31's RTL and layout (SIGNOFF PASS, run 31), which run 32 reproduces. The
-top's whole run on run 32's layout passed every check but levels, which failed because the slice's own run on the
-same GDS had not yet been made (run 32). CI runs the lock, design, bench, mutant and coverage checks and the early
+Status: the slice passes a whole run on run 32's RTL and layout (SIGNOFF PASS, run 32; the same layout passed in run
+31). The top's whole run on run 32's layout passed every check but levels, which failed because the slice's own run
+on the same GDS had not yet been made; its run after the slice's had not ended at the time of writing (run 32). CI runs the lock, design, bench, mutant and coverage checks and the early
 checks of both levels.
 
 Project checks

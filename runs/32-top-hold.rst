@@ -70,7 +70,12 @@ SS and 7.6% at TT; function IR 0.242% in the slice, 1.712% in the top, 1.954% to
 1.001%; scan shift through all 68 chains before and after a capture, scan map and reset X passing; SLVT share 1.1% and
 0.4%; the four equivalence proofs of the routed netlists EQUIVALENT; the cell census passing.
 
-SLICE32
+The slice's whole run then passed, by ``make signoff-tub_slice SIGNOFF_JOBS=10`` (``--record``) on the same tree,
+in about 124 minutes: ``SIGNOFF PASS tub_slice: 28 passed``, with every figure as in run 31 (setup +13.2 ps, hold
++1.7 ps at FF, 11.487 mW, 28 of 30 mutants and 17 of 20 in control logic with the same five survivors, coverage 99.33%
+of lines and 99.37% of branches). The top's whole run was started again after it, alone, with ``SIGNOFF_JOBS=14``.
+
+TOP32
 
 What failed or went unchecked
 =============================

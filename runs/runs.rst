@@ -415,6 +415,16 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 3,705 and eight slices
    * - 32
      - 2026-12-26
+     - tub_slice
+     - run 31's layout again from synthesis on a new machine; whole sign-off (PASS), figures as in run 31
+     - +13.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,969
+   * - 32
+     - 2026-12-26
      - tub
      - hold repaired again to 12 ps at the last fix stage (114 cells); whole sign-off FAIL on levels alone, run before
        the slice's own run on the same GDS; mutants 93.3% and 95.0%
