@@ -267,10 +267,8 @@ run workload to their goals. The project writes no copy, wrapper or test of thes
 CI runs the lock, design and bench checks on every landing, mutants from the first landing whose testbench passes,
 coverage from RTL freeze on, and the flow through global placement with the early checks on what it placed.
 
-Status: the slice passes a whole run on run 32's RTL and layout (SIGNOFF PASS, run 32; the same layout passed in run
-31). The top's whole run on run 32's layout passed every check but levels, which failed because the slice's own run
-on the same GDS had not yet been made; its run after the slice's had not ended at the time of writing (run 32). CI runs the lock, design, bench, mutant and coverage checks and the early
-checks of both levels.
+Status: both levels pass a whole run on run 32's RTL and layouts (SIGNOFF PASS, run 32), the top with the newest bench.
+CI runs the lock, design, bench, mutant and coverage checks and the early checks of both levels.
 
 Project checks
 ==============

@@ -75,11 +75,16 @@ in about 124 minutes: ``SIGNOFF PASS tub_slice: 28 passed``, with every figure a
 +1.7 ps at FF, 11.487 mW, 28 of 30 mutants and 17 of 20 in control logic with the same five survivors, coverage 99.33%
 of lines and 99.37% of branches). The top's whole run was started again after it, alone, with ``SIGNOFF_JOBS=14``.
 
-TOP32
+The top's second whole run, alone and after the slice's (``make signoff-tub SIGNOFF_JOBS=14``, ``--record``), passed
+in 109 minutes: ``SIGNOFF PASS tub: 29 passed``. Levels now found the slice's passing run on the same GDS, and every
+figure of the first run stood (setup +13.4 ps at SS, hold +7.1 ps at FF, the same 28 of 30 and 19 of 20 mutants with
+the same three survivors, coverage 99.47% and 98.30%). With each slice counted at its own run's power, the block draws
+99.34 mW in the workload at SS (99.44 mW in run 29) and sign-off's IR drop at the top reads 1.360% (1.342% in run 29).
+This is the top's sign-off of record, with the newest bench.
 
 What failed or went unchecked
 =============================
 
-- The top is not yet signed off on run 32's layout (above).
+- The top's first whole run of run 32 failed levels (above); its second passed.
 - No CI run was made on this tree; CI ran to its end on ``e0a6a86`` (runs/31-read-turn), and the later commits change
   the top's last fix stage, which CI does not run, the documents and the run records.

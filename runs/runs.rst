@@ -434,3 +434,13 @@ with the macros, in um2. A dash is a figure that the stage does not give.
      - 0
      - 0
      - 3,712 and eight slices
+   * - 32
+     - 2026-12-27
+     - tub
+     - the same layout; whole sign-off after the slice's (PASS), mutants 93.3% and 95.0%; 99.34 mW
+     - +13.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,712 and eight slices
