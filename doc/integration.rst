@@ -145,7 +145,7 @@ specification's 3% (``make function-ir`` with each SRAM at 4 mW, ``make shift-ir
      - 0.941% (VDD)
      - 1.001%
 
-Sign-off's own IR check reads 1.342% at the top at its workload power (run 29). The slice is drawn alone from its
+Sign-off's own IR check reads 1.360% at the top at its workload power (run 32). The slice is drawn alone from its
 supply pins, at the power of the busiest slice in the workload (12.38 mW with its SRAMs at 4 mW each); the top is drawn from its bumps with every slice at that power.
 
 Each figure is a static drop with ideal supplies at the bumps. The chip's drop from its supply to the bumps is not
